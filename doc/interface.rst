@@ -1,0 +1,304 @@
+SRSTX interface
+===============
+
+SRSTX turns symbol-start commands into the frequency-domain samples of a
+positioning SRS symbol, one 16-bin beat per cycle, and keeps the per-cell
+pathloss and downlink timing that set each symbol's transmit power and timing
+advance. Everything seen at the ports is given here: the port list, the command
+and report formats, the arithmetic of every output bit, and the order of events
+where two requests meet. The reference model in ``model/`` implements this page
+and is the tie-breaker where a sentence could be read two ways.
+
+Ports
+-----
+
+All ports except the measurement port are on ``clk_core``. A transfer takes
+place on a rising edge at which valid and ready are both high.
+
+============================ ===== ===== ========= =====================================================
+Port                         Dir   Width Clock     Meaning
+============================ ===== ===== ========= =====================================================
+``clk_core``                 in    1               1.125 GHz core clock
+``rst_core_n``               in    1               core reset, active low
+``cmd_valid``                in    1     clk_core  command word valid
+``cmd_data``                 in    64    clk_core  command word
+``cmd_ready``                out   1     clk_core  command word accepted when high with ``cmd_valid``
+``ifft_valid``               out   1     clk_core  beat valid
+``ifft_start_bin``           out   12    clk_core  subcarrier index of bin 0 of the beat
+``ifft_data``                out   512   clk_core  16 bins; bin b is I ``[32b+15:32b]``, Q ``[32b+31:32b+16]``
+``ifft_ready``               in    1     clk_core  IFFT buffer takes the beat
+``ta_valid``                 out   1     clk_core  one-cycle strobe, timing advance of a symbol
+``ta_offset``                out   16    clk_core  integer timing advance in samples, two's complement
+``clk_meas``                 in    1               491.52 MHz searcher clock, asynchronous to ``clk_core``
+``rst_meas_n``               in    1               measurement-side reset, active low
+``meas_valid``               in    1     clk_meas  report word valid
+``meas_data``                in    64    clk_meas  report word
+``meas_ready``               out   1     clk_meas  report word accepted when high with ``meas_valid``
+``scan_en``                  in    1     both      scan shift enable
+``test_mode``                in    1     both      scan test mode, resets follow their pins
+``scan_in``                  in    16    both      scan chain inputs
+``scan_out``                 out   16    both      scan chain outputs
+============================ ===== ===== ========= =====================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are low. The scan ports
+are described in the specification (Test).
+
+Command stream
+--------------
+
+A command is one header word, sometimes followed by data words. The opcode is
+``cmd_data[63:60]``. Field positions below are bit positions of the 64-bit word;
+unlisted bits are ignored. Signed fields are two's complement.
+
+====== =============== ===== =====================================================================
+Opcode Command         Words Fields of the header
+====== =============== ===== =====================================================================
+0x1    symbol start    1     ``[55:48]`` resource, ``[44:40]`` u (0 to 29), ``[36]`` v,
+                             ``[34:32]`` comb offset
+0x2    slot swap       1     none
+0x3    schedule write  3     ``[55:48]`` resource; then entry bits 63:0, then entry bits 127:64
+0x4    table write     2     ``[54:48]`` table address; then the 64-bit table word
+0x5    cell write      1     ``[51:48]`` cell slot, ``[40]`` enable, ``[33:24]`` physical cell id,
+                             ``[8:0]`` reference power (signed, 1/4 dBm)
+0x6    global write    1     ``[51:48]`` register, ``[17:0]`` value
+other  ignored         1     the word is accepted and has no effect
+====== =============== ===== =====================================================================
+
+Data words of a schedule or table write are taken whatever their top bits hold.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+======== =========== ===== ====================================================== ===========
+Register Name        Width Meaning                                                Reset value
+======== =========== ===== ====================================================== ===========
+0        ``pcmax``   9     maximum output power, signed, 1/4 dBm                  92 (23 dBm)
+1        ``g_full``  18    lane gain at zero backoff, unsigned                    159188
+2        ``filt_a``  9     L3 filter coefficient, unsigned, in 1/256 (256 = 1)    128
+======== =========== ===== ====================================================== ===========
+
+A global write to any other register has no effect. Values are taken from the
+low bits of ``[17:0]``; ``pcmax`` is the signed value of ``[8:0]``, ``filt_a`` is
+``[8:0]`` and values above 256 act as 256.
+
+Schedule entry
+~~~~~~~~~~~~~~
+
+A 128-bit entry describes one SRS resource. Entries are held in two banks. A
+schedule write always goes to the shadow bank, and a symbol start reads the
+active bank. The slot swap command exchanges the two banks and ends the slot.
+
+========== ============ =====================================================================
+Bits       Field        Meaning
+========== ============ =====================================================================
+7:0        start_block  subcarrier of bin 0 of the first beat, in units of 16 subcarriers
+13:12      comb         0 = comb 2, 1 = comb 4, 2 and 3 = comb 8
+19:16      n_cs         cyclic shift
+25:20      len_code     length table entry, at table address 64 + len_code
+31:28      cell         tracker cell slot whose pathloss and timing the resource uses
+40:32      p0           nominal power, signed, 1/4 dBm
+49:41      alpha        pathloss factor, unsigned, in 1/256
+58:50      f_cl         closed-loop offset, signed, 1/4 dB
+79:64      ta_base      timing advance base, signed, 1/64 sample
+127:80     unused
+========== ============ =====================================================================
+
+Sequence table
+~~~~~~~~~~~~~~
+
+The table has 128 words of 64 bits. Words 0 to 59 hold the short base sequences
+of the 30 groups as 2-bit phase codes, and words 64 to 127 hold the length table.
+Words 60 to 63 are unused.
+
+========= ============================================================================
+Word      Contents
+========= ============================================================================
+2u        ``[47:0]`` length-24 codes, element n at ``[2n+1:2n]``; ``[59:48]`` length-6 codes
+2u+1      ``[35:0]`` length-18 codes; ``[59:36]`` length-12 codes
+64+c      length entry c: ``[10:0]`` sequence length M, ``[21:11]`` N_ZC, ``[22]`` form30,
+          ``[63:32]`` reciprocal W
+========= ============================================================================
+
+A code c stands for the phase (2c - 3)/8 turn, so the codes 0 to 3 are the
+standard's phase factors -3, -1, 1 and 3 in units of pi/4 (TS 38.211, section
+5.2.2.2). Sequences of length M up to 24 are short sequences and use these codes.
+Longer ones are Zadoff-Chu sequences of length N_ZC. The host writes N_ZC as the
+largest prime below M, W as round(2^35 / N_ZC) and form30 as 1 for length 30,
+where N_ZC is 31; the block uses whatever is written.
+
+Measurement reports
+-------------------
+
+================ ===================================================================
+Bits             Field
+================ ===================================================================
+63:60            type; 0x1 is a cell report, every other type is accepted and dropped
+57:48            physical cell id
+43:32            RSRP, signed, 1/16 dBm
+19:0             downlink timing offset, signed, 1/64 sample
+================ ===================================================================
+
+A report is applied to the enabled cell slot that holds its physical cell id,
+the lowest slot if several do. A report that matches no enabled slot is dropped.
+
+Symbol generation
+-----------------
+
+A symbol start names a resource. The block reads the resource's entry from the
+active bank, the length entry and (for short sequences) the group's codes from
+the table, and the cell's tracker state, and streams the symbol.
+
+Sizes
+~~~~~
+
+The comb K is 2, 4 or 8 and the comb offset o is the command's field taken
+modulo K. There are E = 16/K elements in a beat and M/E beats in the symbol
+(M·K/16; 204 for 272 RBs at comb 2). Element n lies in beat j = n div E at bin
+K·(n mod E) + o, so every beat has exactly E occupied bins and zeros elsewhere.
+``ifft_start_bin`` of beat j is (16·start_block + 16·j) modulo 4096. The
+subcarrier of element n is s(n) = 16·start_block + o + K·n.
+
+Power and gain
+~~~~~~~~~~~~~~
+
+With PL the cell's pathloss in 1/16 dB (see Cell tracker) and ``>>>`` an
+arithmetic shift (floor):
+
+* P_raw = p0 + ((alpha · PL + 512) >>> 10) + f_cl, in 1/4 dBm
+* P = min(P_raw, pcmax), and the backoff b = min(pcmax - P, 1023)
+* e = 2721 · b; sh = e >> 16; fr = (e >> 10) mod 64
+* T(fr) = round(2^16 · 2^(-fr/64)), so T(0) = 65536
+* lane gain G = (g_full · T(fr)) >> (16 + sh), which is 0 for sh of 18 or more
+
+Timing advance
+~~~~~~~~~~~~~~
+
+TA = ta_base + off + ((drift · age) >>> 4), in 1/64 sample, where off, drift and
+age are the cell's (see Cell tracker). The integer part TA >>> 6 is sent on
+``ta_offset`` (its low 16 bits) and the fraction phi = TA mod 64 sets the delay
+slope.
+
+Phase of each element
+~~~~~~~~~~~~~~~~~~~~~
+
+All phases are 24-bit unsigned fractions of a turn and all phase sums wrap
+modulo 2^24. The linear ramp combines the cyclic shift and the fractional timing
+advance. With n_cs_max = 8, 12 and 6 for comb 2, 4 and 8:
+
+* step = (round(n_cs · 2^24 / n_cs_max) + K · phi · 64) mod 2^24
+* ramp0 = (s(0) · phi · 64) mod 2^24
+
+A short sequence (M up to 24) gives element n = jE + k the phase
+ramp0 + jE·step + k·step + code_phase(n), where code_phase(n) is (2c - 3) · 2^21
+for the code c of element n in the length-M codes of group u.
+
+A Zadoff-Chu sequence uses the root q. With A = N_ZC · (u + 1):
+
+* form30 = 0: q = floor((2A + 31) / 62), then q = q + 1 when v = 1 and
+  floor(2A / 31) is even, q = q - 1 when v = 1 and it is odd
+* form30 = 1: q = u + 1, and the start element m_s is 1 (otherwise 0)
+
+The phase of element n is defined through three residues modulo N_ZC kept per
+beat. At beat 0, R = q · m_s(m_s+1)/2, D = q · (m_s + 1), and
+S = E·D + q·E(E-1)/2. After each beat, R = R + S, S = S + E²·q and D = D + E·q,
+each modulo N_ZC. With pn(x) = (x · W) >> 11 taken modulo 2^24:
+
+* base(j) = (ramp0 + jE·step - pn(R)) mod 2^24
+* inc1(j) = (step - pn(D)) mod 2^24
+* inc2 = (-pn(q mod N_ZC)) mod 2^24
+* the phase of element n = jE + k is base(j) + k·inc1(j) + (k(k-1)/2)·inc2
+
+This is the standard's exp(-j·pi·q·m(m+1)/N_ZC) with m = n + m_s, times the
+cyclic shift and delay ramps, to within a few units of 2^-24 turn.
+
+Rotation
+~~~~~~~~
+
+Each element's sample is the vector (G, 0) rotated by its phase theta in a
+16-step CORDIC. x, y are signed 21-bit values and z a signed 25-bit value.
+
+1. The quadrant theta[23:22] sets the start vector to (G, 0), (0, G), (-G, 0) or
+   (0, -G) for quadrants 0 to 3, and z = theta[21:0].
+2. For i = 0 to 15, with a_i the i-th of 2097152, 1238021, 654136, 332050,
+   166669, 83416, 41718, 20860, 10430, 5215, 2608, 1304, 652, 326, 163, 81
+   (round(atan(2^-i) · 2^24 / 2pi)): if z >= 0, x = x - (y >>> i),
+   y = y + (x >>> i), z = z - a_i; otherwise x = x + (y >>> i),
+   y = y - (x >>> i), z = z + a_i. Both updates use the values before the step.
+3. I and Q are x and y divided by 8, rounded half to even, and saturated to
+   -32768 and 32767.
+
+The CORDIC gain is about 1.6468, so the output magnitude is about 1.6468·G/8 and
+``g_full`` = 159188 puts it at full scale. Larger gains saturate.
+
+Order, timing and backpressure
+------------------------------
+
+Symbols stream in the order of their symbol starts, each as M/E beats in order.
+A beat stays on ``ifft_valid``, ``ifft_start_bin`` and ``ifft_data`` until it is
+taken. With ``ifft_ready`` held high and the block idle, the first beat of a
+symbol is valid no later than 36 cycles after the cycle in which its symbol
+start was accepted, and the beats of a symbol come in consecutive cycles.
+Back-to-back symbols stream without a gap when each has at least 24 beats.
+
+``ta_valid`` is high for one cycle, the cycle after the first beat of a symbol
+is taken, with that symbol's ``ta_offset``. ``ta_offset`` holds its value until
+the next strobe.
+
+Commands act in stream order. A symbol start is held (``cmd_ready`` low) while
+an earlier symbol is still in setup, that is, until the stream has taken its
+parameters. A slot swap, table write, cell write or global write is held in the
+same way, so it never changes what an earlier symbol reads. A schedule write
+goes to the shadow bank and is never held.
+
+The tracker applies one report or one cell write at a time and commits all of a
+cell's fields in one cycle. A cell write waits until a report in progress is
+committed, and the two act in stream order. A symbol reads the cell state
+committed before its tracker read. A report that arrives while a symbol start is
+in setup can therefore be seen by that symbol or not: the order is free, and the
+symbol sees either the whole report or none of it.
+
+Cell tracker
+------------
+
+Each of the 16 cell slots holds: enable, physical cell id, reference power
+(1/4 dBm), a valid flag for the filtered RSRP F (16 bits, 1/256 dBm), the
+pathloss PL (1/16 dB), the timing offset off (20 bits, 1/64 sample), the drift
+(16 bits, 1/1024 sample per slot), the slot of the last report, and a history of
+up to 16 reports. A slot counter (16 bits) counts slot swaps. The age of a cell
+is the slot counter minus its last report's slot, modulo 2^16, limited to 255.
+
+A cell write with enable 0 clears the slot. With enable 1 it clears the slot
+when the slot was disabled or held another cell id, and then sets the enable,
+the cell id and the reference power. PL is recomputed as ``4 · ref - (F >>> 4)``
+when F is valid, and is 0 otherwise.
+
+A report r (RSRP in 1/16 dBm) with timing t, applied to a cell at slot counter s:
+
+* F = 16·r if F was not valid, else F + ((filt_a · (16·r - F)) >>> 8); F is valid
+* PL = 4·ref - (F >>> 4)
+* drift: with (t_old, s_old) the oldest report in the history (the one the new
+  report replaces once 16 are held), drift = clamp((16·(t - t_old)) / (s - s_old))
+  to 16 signed bits, the quotient truncated toward zero and s - s_old taken modulo
+  2^16; drift is unchanged when s - s_old is 0 and is 0 when the history is empty
+* off = t, last report slot = s, and the report joins the history
+
+Resets
+------
+
+``rst_core_n`` and ``rst_meas_n`` are synchronized into their own clocks. Each
+must be held low for at least 16 cycles of ``clk_core`` and 8 cycles of
+``clk_meas``, with both clocks running.
+
+A core reset empties every pipeline and the output, drops a command in progress,
+clears the tracker, the slot counter and the bank select, returns the global
+registers to their reset values, and empties the measurement FIFO. The contents
+of the schedule, table and history memories are kept, though the cleared tracker
+no longer reads its history. A measurement reset empties the measurement port
+and FIFO and drops their reports, and changes nothing on the core side.
+
+While the core side is in reset, ``cmd_ready``, ``ifft_valid`` and ``ta_valid``
+are low. While either side is in reset, ``meas_ready`` is low. ``cmd_ready``
+rises within 8 cycles of ``clk_core`` after ``rst_core_n`` rises, and
+``meas_ready`` within 8 cycles of ``clk_meas`` after the later of the two resets
+ends. A word offered from the first cycle after a reset ends is held by its
+sender until ready rises and is then taken.
