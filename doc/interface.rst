@@ -121,10 +121,14 @@ Word      Contents
 
 A code c stands for the phase (2c - 3)/8 turn, so the codes 0 to 3 are the
 standard's phase factors -3, -1, 1 and 3 in units of pi/4 (TS 38.211, section
-5.2.2.2). Sequences of length M up to 24 are short sequences and use these codes.
-Longer ones are Zadoff-Chu sequences of length N_ZC. The host writes N_ZC as the
-largest prime below M, W as round(2^35 / N_ZC) and form30 as 1 for length 30,
-where N_ZC is 31; the block uses whatever is written.
+5.2.2.2). Sequences of length M up to 24 are short sequences and use these codes:
+M up to 6 takes the length-6 codes, up to 12 the length-12 codes, up to 18 the
+length-18 codes and otherwise the length-24 codes. N_ZC and W are not read for
+them. Longer ones are Zadoff-Chu sequences of length N_ZC. The host writes N_ZC
+as the largest prime below M, W as round(2^35 / N_ZC) and form30 as 1 for length
+30, where N_ZC is 31; the block uses whatever is written. The host only writes
+lengths for which M·K/16 is a whole number at every comb K that uses them (the
+standard's lengths all are), and a nonzero N_ZC for M above 24. u is 0 to 29.
 
 Measurement reports
 -------------------
@@ -153,7 +157,9 @@ Sizes
 
 The comb K is 2, 4 or 8 and the comb offset o is the command's field taken
 modulo K. There are E = 16/K elements in a beat and M/E beats in the symbol
-(M·K/16; 204 for 272 RBs at comb 2). Element n lies in beat j = n div E at bin
+(M·K/16; 204 for 272 RBs at comb 2). Where M is not a multiple of E the
+symbol has floor(M/E) beats, and a symbol with no beats sends nothing, not even
+its timing advance. Element n lies in beat j = n div E at bin
 K·(n mod E) + o, so every beat has exactly E occupied bins and zeros elsewhere.
 ``ifft_start_bin`` of beat j is (16·start_block + 16·j) modulo 4096. The
 subcarrier of element n is s(n) = 16·start_block + o + K·n.
@@ -164,7 +170,8 @@ Power and gain
 With PL the cell's pathloss in 1/16 dB (see Cell tracker) and ``>>>`` an
 arithmetic shift (floor):
 
-* P_raw = p0 + ((alpha · PL + 512) >>> 10) + f_cl, in 1/4 dBm
+* P_raw = p0 + ((alpha · PL + 512) >>> 10) + f_cl, in 1/4 dBm (13 bits signed
+  hold every value, as PL lies within -3072 to 3071)
 * P = min(P_raw, pcmax), and the backoff b = min(pcmax - P, 1023)
 * e = 2721 · b; sh = e >> 16; fr = (e >> 10) mod 64
 * T(fr) = round(2^16 · 2^(-fr/64)), so T(0) = 65536
@@ -268,8 +275,10 @@ up to 16 reports. A slot counter (16 bits) counts slot swaps. The age of a cell
 is the slot counter minus its last report's slot, modulo 2^16, limited to 255.
 
 A cell write with enable 0 clears the slot. With enable 1 it clears the slot
-when the slot was disabled or held another cell id, and then sets the enable,
-the cell id and the reference power. PL is recomputed as ``4 · ref - (F >>> 4)``
+when the slot held another cell id, and then sets the enable, the cell id and the
+reference power. A cleared slot has every field zero, its history empty and F not
+valid. A resource whose cell slot is cleared uses that zero state (PL 0, off 0,
+drift 0, last report slot 0). PL is recomputed as ``4 · ref - (F >>> 4)``
 when F is valid, and is 0 otherwise.
 
 A report r (RSRP in 1/16 dBm) with timing t, applied to a cell at slot counter s:
