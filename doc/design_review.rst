@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it.
+They worked each case below step by step through the plan, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+R1 to R10 were found in the first version of the plan and S1 to S4 in a second
+reading. Each case held against the plan as it then stood, and the plan
+was then fixed as the table says. In the first reading the outline, the pin
+counts, the latency and the macro and port budgets were recomputed and held.
+
+The runs named below are the testbench runs and checks of the verification
+plan in the SRSTX specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - high
+     - 272 RBs at comb 2 with u = v = 0, so N_ZC = 1627 and q = 52. The ZC
+       phase had a positive sign, so element 1 came out at +52/1627 turn where
+       TS 38.211 gives -52/1627. The output was the conjugate (root 1575), and
+       a model written from the same text would have agreed with it.
+     - The ZC term is negative. The cyclic-shift ramp and the short-sequence
+       codes stay positive.
+     - Model tests in ``test_sequence.py`` against the standard's complex
+       exponential, computed directly, for several roots and lengths, this
+       case included.
+   * - R2
+     - high
+     - Comb 2, M = 48, N_ZC = 47, q = 1. Beat 1 needs R = 36 and D = 9, but one
+       modular add of a constant gives 1 and 2. Every beat after the first was
+       wrong, at every comb.
+     - Three residues R, D and S, each advanced by one modular add of a
+       per-symbol constant (R += S, S += E²q, D += Eq).
+     - Model tests of the second beat's residues and of every element of long
+       symbols, up to N_ZC = 1627, against the direct formula. Run ``comb`` at
+       comb 2, 4 and 8.
+   * - R3
+     - high
+     - The unit table added up to 51,200 cells, so the rule "nearest 50,000"
+       chose 7 lanes. With lane l fixed on bins 2l and 2l+1, no lane made bins
+       14 and 15 (comb 2 offset 0, comb 4 offset 2, comb 8 offset 6). At 4
+       lanes, bins 8 to 15 had no lane.
+     - Lane l owns bins 16l/LANES to 16(l+1)/LANES - 1, and only 8 or 4 lanes
+       were allowed. S4 later fixed LANES at 8, so no second lane count is
+       built or tested.
+     - Run ``comb``, at every comb and every offset.
+   * - R4
+     - high
+     - ``ifft_ready`` low in cycle t. The pin register loaded at the next edge,
+       the freeze register one edge later and the gate one edge after that.
+       Three beats had to be held, and the two-beat output stage lost the
+       third.
+     - The freeze registers sample the pin directly, about ten copies beside
+       it. The output buffer's read side follows the pin in the same cycle,
+       and the beat counter freezes with the rest.
+     - Runs ``stall_sweep`` (ready dropped at every beat position, first and
+       last included) and ``stall_random``, with no beat lost or repeated.
+   * - R5
+     - high
+     - A symbol start accepted while ready was low. The stream was frozen when
+       N_ZC, the reciprocal, the gain and the TA fraction came from setup,
+       which never stalls. They were presented once and lost, and the symbol
+       ran with the previous symbol's q and gain.
+     - A symbol parameter register with a full flag, on the ungated clock,
+       between setup and streaming. Root q moved into setup. The next symbol
+       start is dispatched only when the register is empty (tightened by S1).
+     - Run ``stall_sweep``: symbol starts while ready is held low, and ready
+       dropped where back-to-back symbols join.
+   * - R6
+     - high
+     - ``rst_core_n`` asserted alone in mid-symbol with ready low. The closed
+       gates gave the synchronously reset flops no clock edge, so the old
+       symbol streamed out after reset. Gates whose enable reset low also left
+       flops unknown in a four-state simulation.
+     - The clock-gate wrapper ORs the synchronized reset into every enable,
+       the freeze registers reset to not frozen, and the minimum reset length
+       counts the gates opening.
+     - Runs ``reset_core``, ``reset_meas`` and ``reset_both``, in mid-symbol
+       with ready low, at the minimum length. The four-state reset check.
+   * - R7
+     - medium
+     - Symbol start S accepted in cycle 0, then a slot swap, table write or
+       cell write in cycle 1. The write landed before S's schedule, table or
+       tracker read (cycles 3 to 8), or the bank flipped in the middle of S's
+       read, and a table write met S's read on the single-port macro.
+     - The bank bit travels with each symbol start. Table writes, cell writes,
+       global writes and swaps wait until every earlier symbol has finished
+       its setup (held until ``param_taken`` since S1).
+     - Run ``writes``: every write kind and a swap placed 0 to 10 cycles after
+       a symbol start.
+   * - R8
+     - medium
+     - A report for cell 3 wrote the new offset at once and the drift tens of
+       cycles later. A symbol that selected cell 3 in between got the new
+       offset with the old drift, which matches neither model state.
+     - The tracker builds each update in staging registers and commits all of
+       a cell's fields in one cycle. A report and a symbol start that meet are
+       in free order (SRSTX interface, section Order, timing and
+       backpressure), and the testbench accepts either whole state.
+     - Run ``races``: reports timed to meet symbol starts, with the output
+       equal to the model before or after the report, never a mixture.
+   * - R9
+     - medium
+     - m_SRS = 20 at comb 8 gives length 30, which the standard defines as
+       exp(-jπ(u+1)(n+1)(n+2)/31). That is neither a table sequence nor a ZC
+       sequence of a prime length below 30.
+     - Each length-table entry carries N_ZC and a start element, 31 and 1 for
+       length 30 (form30).
+     - Model test of length 30 against the direct formula, and run ``comb``
+       at length 30.
+   * - R10
+     - medium
+     - A comb-8 positioning resource over 8 symbols uses comb offsets 0, 4, 2,
+       6, 1, 5, 3, 7 (TS 38.211 section 6.4.1.4.3). One offset per resource sent
+       all eight symbols on offset 0.
+     - The symbol start carries the symbol's comb offset, which the scheduler
+       resolves, as it does u and v.
+     - Run ``comb``: a comb-8 resource over 8 symbols with staggered offsets.
+   * - S1
+     - high
+     - Symbol starts A, B and C accepted in cycles 0, 1 and 2 while the
+       parameter register is still empty. Setup runs on the ungated clock and
+       has no stall, so they overwrite each other and B is lost.
+     - ``srstx_cmd`` sets a busy flag at each dispatch and clears it only when
+       the stream takes the parameter register (``param_taken``). While busy it
+       holds the next symbol start and the held writes.
+     - Run ``stall_sweep``: three symbol starts in consecutive cycles with the
+       parameter register empty.
+   * - S2
+     - medium
+     - A cell write arrives while the tracker's engine is updating that cell,
+       and the engine's commit undoes it. Pathloss comes from the old
+       reference power, or the old cell's state stays under a new cell id.
+     - Cell writes are applied by the tracker's engine, in stream order with
+       reports, after a report in progress is committed. The write recomputes
+       pathloss or clears the slot.
+     - Run ``writes``: a cell write meeting a report on the same slot.
+   * - S3
+     - medium
+     - The integer timing advance of the next symbol went to ``ta_`` when its
+       setup ended, up to a whole symbol before that symbol's first beat, with
+       no ready or tag on the port.
+     - The integer advance travels with its symbol through the parameter
+       register, and ``ta_valid`` pulses the cycle after that symbol's first
+       beat is taken (SRSTX interface, section Order, timing and
+       backpressure).
+     - Every run checks each ``ta_valid`` strobe. Runs ``stall_sweep`` and
+       ``stall_random`` do so under backpressure, and ``workload`` on
+       back-to-back symbols.
+   * - S4
+     - high
+     - The rule that set LANES to 8 or 4 by the first cell count could pick 4,
+       for example at 4,500 cells a lane. At 4 lanes a 272-RB comb-2 symbol
+       takes 408 cycles, so the 204-cycle throughput can never be met.
+     - LANES is 8 for the hardened block. The outline is sized from the
+       synthesis at 8 lanes.
+     - Run ``workload``: the figure ``symbol_cycles``, at most 204.
