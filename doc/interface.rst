@@ -159,7 +159,7 @@ The comb K is 2, 4 or 8 and the comb offset o is the command's field taken
 modulo K. There are E = 16/K elements in a beat and M/E beats in the symbol
 (M·K/16; 204 for 272 RBs at comb 2). Where M is not a multiple of E the
 symbol has floor(M/E) beats, and a symbol with no beats sends nothing, not even
-its timing advance. Element n lies in beat j = n div E at bin
+its timing advance, though it still passes through setup in its turn. Element n lies in beat j = n div E at bin
 K·(n mod E) + o, so every beat has exactly E occupied bins and zeros elsewhere.
 ``ifft_start_bin`` of beat j is (16·start_block + 16·j) modulo 4096. The
 subcarrier of element n is s(n) = 16·start_block + o + K·n.
@@ -216,7 +216,8 @@ each modulo N_ZC. With pn(x) = (x · W) >> 11 taken modulo 2^24:
 * the phase of element n = jE + k is base(j) + k·inc1(j) + (k(k-1)/2)·inc2
 
 This is the standard's exp(-j·pi·q·m(m+1)/N_ZC) with m = n + m_s, times the
-cyclic shift and delay ramps, to within a few units of 2^-24 turn.
+cyclic shift and delay ramps, to within about 43 units of 2^-24 turn (the
+rounding of pn grows with k(k-1)/2 across a beat).
 
 Rotation
 ~~~~~~~~
