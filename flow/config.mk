@@ -1,0 +1,83 @@
+# Layout settings of srstx, by stage
+
+# Design and stage files
+export DESIGN_NAME      = srstx
+export PLATFORM         = asap7
+export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
+export SYNTH_NETLIST   ?= build/synth/srstx.v
+export SDC_FILE        ?= constraints/srstx_func.sdc
+export LAYOUT_DIR      ?= build/layout
+export NUM_CORES       ?= 4
+
+# Kit views, used in place
+CELL_VTS                = L SL
+LIB_VTS                 = LVT SLVT
+MACROS                  = fakeram_256x64 fakeram7_128x64
+export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF           = $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export SLOW_LIB_FILES   = $(foreach vt,$(LIB_VTS),\
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                          $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export DRIVER_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG* SDF*
+export PLACE_SITE       = asap7sc7p5t
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
+
+# Floorplan: the outline is computed from the netlist until DIE_AREA
+# and CORE_AREA are set, at RTL freeze
+export CORE_UTILIZATION = 53
+export DIE_ASPECT       = 1.5
+export CORE_MARGIN      = 2.16
+export OUTLINE_GRID     = 2.16
+export DIE_AREA        ?=
+export CORE_AREA       ?=
+
+# Macros: three face-to-face pairs along the north edge
+export MACRO_HALO       = 1.08
+export MACRO_CHANNEL    = 10.8
+export CHANNEL_DENSITY  = 55
+export TAP_DISTANCE     = 25
+export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Pins
+export PIN_ORDER_FILE   = flow/srstx.pins
+export IO_PLACER_V      = M5
+export NORTH_PIN_PITCH  = 0.864
+
+# Routing layers; supply stays above them on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export PDN_RAIL_WIDTH   = 0.018
+export PDN_M9_WIDTH     = 1.6
+export PDN_M9_PITCH     = 5.4
+export PDN_STACK_CUTS   = 2
+export PDN_CUT_PITCH    = 0.114
+export PDN_M5_WIDTH     = 0.12
+export PDN_M5_PITCH     = 4.32
+export PDN_M8_WIDTH     = 1.6
+export PDN_M8_PITCH     = 10.8
+export PDN_M8_RESISTANCE = 8.4e-3
+export PDN_M9_RESISTANCE = 8.9e-3
+
+# Scan
+export SCAN_CHAINS_CORE = 15
+export SCAN_CHAINS_MEAS = 1
+export SCAN_ASYNC_PORTS = rst_core_n rst_meas_n
+export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SCAN_BUFFER_FANOUT = 24
+
+# Placement
+export PLACE_DENSITY    = 0.62
+export PLACE_SEED       = 1
+
+# Layout picture, in um a pixel
+export PICTURE_RESOLUTION = 0.4
