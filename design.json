@@ -2,7 +2,9 @@
   "top": "srstx",
   "files": [
     "rtl/srstx_pkg.sv",
+    "rtl/srstx_stream_pkg.sv",
     "rtl/srstx_clock_gate.sv",
+    "rtl/srstx_gated_reg.sv",
     "rtl/srstx_sync.sv",
     "rtl/srstx_reset_sync.sv",
     "rtl/srstx_sram_256x64.sv",
@@ -12,10 +14,12 @@
     "rtl/srstx_table.sv",
     "rtl/srstx_meas.sv",
     "rtl/srstx_tracker.sv",
+    "rtl/srstx_gain_table.sv",
     "rtl/srstx_txparam.sv",
     "rtl/srstx_symctl.sv",
     "rtl/srstx_symparam.sv",
     "rtl/srstx_phasegen.sv",
+    "rtl/srstx_cordic_stage.sv",
     "rtl/srstx_lane.sv",
     "rtl/srstx_mapper.sv",
     "rtl/srstx.sv"
@@ -32,8 +36,21 @@
     "files": ["tb/srstx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=comb",
+      "+test=stall_sweep",
+      "+test=stall_random +seed=1",
+      "+test=stall_random +seed=2",
+      "+test=writes",
+      "+test=races",
+      "+test=reset_core",
+      "+test=reset_meas",
+      "+test=reset_both",
+      "+test=reset_transfer"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/srstx_model.py",

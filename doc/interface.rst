@@ -252,11 +252,14 @@ Back-to-back symbols stream without a gap when each has at least 24 beats.
 is taken, with that symbol's ``ta_offset``. ``ta_offset`` holds its value until
 the next strobe.
 
-Commands act in stream order. A symbol start is held (``cmd_ready`` low) while
-an earlier symbol is still in setup, that is, until the stream has taken its
-parameters. A slot swap, table write, cell write or global write is held in the
-same way, so it never changes what an earlier symbol reads. A schedule write
-goes to the shadow bank and is never held.
+Commands act in stream order. A symbol start waits while an earlier symbol is
+still in setup, that is, until the stream has taken its parameters. A slot swap,
+table write, cell write or global write waits in the same way, so it never
+changes what an earlier symbol reads. Every command also waits until an earlier
+cell write has been applied by the tracker, which takes up to about 30 cycles
+when a report is in progress. A schedule write goes to the shadow bank and is
+never held. While a command waits, the port still takes up to two further words
+into a queue, and ``cmd_ready`` falls once the queue is full.
 
 The tracker applies one report or one cell write at a time and commits all of a
 cell's fields in one cycle. A cell write waits until a report in progress is
@@ -305,6 +308,11 @@ registers to their reset values, and empties the measurement FIFO. The contents
 of the schedule, table and history memories are kept, though the cleared tracker
 no longer reads its history. A measurement reset empties the measurement port
 and FIFO and drops their reports, and changes nothing on the core side.
+
+The memories are not initialized. A schedule entry, table word or length entry
+must be written before a symbol reads it, or the symbol's output is undefined.
+A word accepted in the two cycles before a reset reaches the logic (after
+``rst_core_n`` falls) may or may not take effect.
 
 While the core side is in reset, ``cmd_ready``, ``ifft_valid`` and ``ta_valid``
 are low. While either side is in reset, ``meas_ready`` is low. ``cmd_ready``
