@@ -1,0 +1,43 @@
+# Tool commands, their options and their messages, read by the Makefile
+
+TOOLS := gatesyn laypnr eqcheck poppy
+TOOL_VERSIONS := $(shell for tool in $(TOOLS); do $$tool --version 2>&1 | head -1; done)
+
+define check_tools
+for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
+endef
+
+# Synthesis
+
+# Warnings that stop the flow: a constraint that fails or names nothing,
+# an unclocked register and a port without a delay.
+SYNTH_FAULTS := \[SDC-002\]|\[SDC-003\]|\[SDC-006\]
+
+define synthesize
+rm -rf $(SYNTH_DIR)/stages
+SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(DESIGN) SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(TIMING_LIBS)' \
+  SYNTH_LEFS='$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)' SYNTH_SDC=$(SDC_FILE) \
+  SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+! grep -E '$(SYNTH_FAULTS)' $(SYNTH_DIR)/synth.log
+grep -E '\[FLOW-04[0-2]\]' $(SYNTH_DIR)/synth.log || true
+cat $(SYNTH_DIR)/units.txt
+endef
+
+# Layout. A stage runs one script of flow/ on the router, $(1) the script and
+# $(2) its log. A constraint that names nothing only warns there, so the log
+# is searched for those warnings.
+LAYOUT_FAULTS := not found\.|does nothing
+
+define layout_stage
+$(LAYOUT_TOOL) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+! grep -E '$(LAYOUT_FAULTS)' $(2)
+endef
+
+LAYOUT_TOOL = laypnr -exit -no_splash -threads $(THREADS)
+
+# Equivalence of a netlist with the RTL: $(1) the netlist, $(2) the folder
+define check_equivalence
+EQUIV_TOP=$(DESIGN) EQUIV_RTL='$(RTL)' EQUIV_LIBS='$(TIMING_LIBS)' EQUIV_STAGES=$(SYNTH_DIR)/stages \
+  EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2)
+endef
