@@ -49,7 +49,8 @@
       "+test=reset_core",
       "+test=reset_meas",
       "+test=reset_both",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,7 +6,6 @@ read_db $::env(CHECK_DB)
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
 proc fault {text} {
@@ -25,31 +24,12 @@ proc listed {report} {
   return $names
 }
 
-# Timing. The timer lists the first stage of each reset synchronizer and the
-# reset pins as unconstrained, although a set_max_delay from the pin bounds
-# them, so a pin counts only where no path through it has a finite slack.
-proc bounded {object} {
-  sta::with_output_to_variable text {report_checks -through $object -format end}
-  return [regexp {\(MET\)|\(VIOLATED\)} $text]
+# Timing: every endpoint and port constrained, every register clocked
+sta::with_output_to_variable report {
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock
 }
-
-sta::with_output_to_variable endpoints {check_setup -verbose -unconstrained_endpoints}
-foreach name [listed $endpoints] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq {}} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq {} || ![bounded $pin]} {
-    fault "unconstrained endpoint $name"
-  }
-}
-
-sta::with_output_to_variable inputs {check_setup -verbose -no_input_delay -no_output_delay -no_clock}
-foreach name [listed $inputs] {
-  set port [get_ports -quiet $name]
-  if {$port eq {} || ![bounded $port]} {
-    fault "unconstrained port or clock pin $name"
-  }
+foreach name [listed $report] {
+  fault "unconstrained $name"
 }
 
 # Macros: placed and fixed, inside the core, on the manufacturing grid, and

@@ -1,0 +1,74 @@
+include = "signoff/srstx.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/srstx.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/srstx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srstx_shift.sdc"]
+
+# SRAM macros, with models of our own
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains in the layout, and the RTL ties scan_out low"
+
+# Report bits that carry no field
+[[allow]]
+what = "unread_input"
+names = ["meas_data[20]", "meas_data[21]", "meas_data[22]", "meas_data[23]",
+  "meas_data[24]", "meas_data[25]", "meas_data[26]", "meas_data[27]", "meas_data[28]",
+  "meas_data[29]", "meas_data[30]", "meas_data[31]", "meas_data[44]", "meas_data[45]",
+  "meas_data[46]", "meas_data[47]", "meas_data[58]", "meas_data[59]"]
+reason = "the measurement report has no field in bits 31:20, 47:44 and 59:58 (SRSTX interface, section Measurement reports)"
+
+# Start bins are multiples of 16
+[[allow]]
+what = "constant_output"
+names = ["ifft_start_bin[0]", "ifft_start_bin[1]", "ifft_start_bin[2]", "ifft_start_bin[3]"]
+reason = "ifft_start_bin of a beat is 16 times a block number, so its low four bits are always 0 (SRSTX interface, section Sizes)"
+
+# Crossings between clk_core and clk_meas. Sign-off searches the functional
+# mode alone, since shift only moves the chains, which stay in one domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_meas.write_gray_q*", "u_meas.read_gray_q*"]
+reason = "Gray-coded FIFO pointers, one bit changes a clock, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_meas.g_entry*"]
+reason = "FIFO words, written two core edges before the synchronized write pointer shows them to the read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_meas_n"]
+modes = ["func"]
+reason = "reset pins from outside, each into the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_meas_reset_sync.synced*", "u_core_reset_sync.synced*", "u_meas.u_meas_reset_sync.q*"]
+modes = ["func"]
+reason = "each domain's synchronized reset, into a two-flop synchronizer of the other clock that clears that side of the FIFO"
