@@ -16,6 +16,20 @@ module srstx_reset_sync (
     synced <= meta;
   end
 
-  assign reset = test_mode ? ~rst_n : synced;
+  // Test-mode bypass as one kit cell. A mux left to synthesis gained a
+  // consensus term that let the pin reach the registers in functional mode.
+  logic reset_pin;
+  logic functional;
+
+  assign reset_pin = ~rst_n;
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_pin),
+    .B1 (functional),
+    .B2 (synced),
+    .Y  (reset)
+  );
 
 endmodule
