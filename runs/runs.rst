@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup figures at SS
+(0.63 V, 100 C) with 5% derate and 27 ps uncertainty, in ps. Before the clock
+tree the clocks are ideal and hold is not judged. Overflow before global
+routing is the placer's density overflow. Area is the standard-cell area
+inside the core, macros excluded.
+
+==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
+Run  Commit  Stage reached    WNS    TNS    Hold  Overflow DRC   Area um2  Decided
+==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
+r01  67d87d0 placement        -52.8  -212.5 n/a   0.180    n/a   10,299    LANES = 8 confirmed at 66,537 cells; lane
+                                                                            phase sum built as a ripple adder
+r02  a88383d placement        -17.9  -17.9  n/a   0.181    n/a   10,560    80 ps synthesis margin closes the lanes;
+                                                                            reset pin reaches registers in func mode
+r03  3952d75 placement        +14.8  0      n/a   0.183    n/a   10,546    reset bypass as one AO22 cell; placed
+                                                                            timing met at SS
+==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
