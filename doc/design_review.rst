@@ -139,9 +139,12 @@ plan in the SRSTX specification.
      - A cell write arrives while the tracker's engine is updating that cell,
        and the engine's commit undoes it. Pathloss comes from the old
        reference power, or the old cell's state stays under a new cell id.
-     - Cell writes are applied by the tracker's engine, in stream order with
-       reports, after a report in progress is committed. The write recomputes
-       pathloss or clears the slot.
+     - A cell write lands in the slot registers at once, and the engine's
+       commit of a report in progress checks the slot again: the report is
+       dropped if the slot was cleared or renamed, and takes the new reference
+       power into its pathloss otherwise. A first fix that held the write
+       behind the report cost up to 56 cycles of latency for a following
+       symbol start.
      - Run ``writes``: a cell write meeting a report on the same slot.
    * - S3
      - medium

@@ -255,16 +255,21 @@ the next strobe.
 Commands act in stream order. A symbol start waits while an earlier symbol is
 still in setup, that is, until the stream has taken its parameters. A slot swap,
 table write, cell write or global write waits in the same way, so it never
-changes what an earlier symbol reads. Every command also waits until an earlier
-cell write has been applied by the tracker, which takes up to about 30 cycles
-when a report is in progress. A schedule write goes to the shadow bank and is
-never held. While a command waits, the port still takes up to two further words
+changes what an earlier symbol reads. A schedule write goes to the shadow bank
+and is never held. While a command waits, the port still takes up to two further words
 into a queue, and ``cmd_ready`` falls once the queue is full.
 
-The tracker applies one report or one cell write at a time and commits all of a
-cell's fields in one cycle. A cell write waits until a report in progress is
-committed, and the two act in stream order. A symbol reads the cell state
-committed before its tracker read. A report that arrives while a symbol start is
+The tracker applies one report at a time and commits all of a cell's fields in
+one cycle. A cell write takes effect within two cycles of leaving the command
+queue, whether a report is in progress or not, and no command waits for it. A
+report takes effect at its commit, as if it had come just before every cell
+write that landed while it was in progress: it is dropped if its slot was
+cleared or given another cell id, it is committed with PL from the new
+reference power if only that changed, and it is matched again if its cell id
+was given to a lower slot. A report takes its slot stamp when the tracker takes
+it and reads ``filt_a`` at its filter step, so a slot swap or ``filt_a`` write
+that meets a report in progress may or may not count for it. A symbol reads the
+cell state committed before its tracker read. A report that arrives while a symbol start is
 in setup can therefore be seen by that symbol or not: the order is free, and the
 symbol sees either the whole report or none of it.
 

@@ -1,8 +1,7 @@
 // Command input: pin registers, a two-word queue, the packet parser and the
 // global registers. A symbol start sets busy until the stream takes its
-// parameters. While busy, or while a cell write is open in the tracker, any
-// header but a schedule write waits at the head of the queue, and cmd_ready
-// falls once the queue is full.
+// parameters. While busy, any header but a schedule write waits at the head of
+// the queue, and cmd_ready falls once the queue is full.
 module srstx_cmd (
   input  logic         clk,
   input  logic         reset,
@@ -79,7 +78,6 @@ module srstx_cmd (
   logic        pop;
   parse_t      parse_q;
   logic        busy_q;
-  logic        cell_open_q;
   logic        bank_q;
   logic        dispatch;
   logic        symbol_clk;
@@ -122,7 +120,7 @@ module srstx_cmd (
   assign held_kind = (opcode == OpSymbolStart) | (opcode == OpSlotSwap) |
                      (opcode == OpTableWrite) | (opcode == OpCellWrite) |
                      (opcode == OpGlobalWrite);
-  assign hold = header & held_kind & (busy_q | cell_open_q);
+  assign hold = header & held_kind & busy_q;
   assign pop = head_valid & ~hold;
 
   // Queue
@@ -219,18 +217,12 @@ module srstx_cmd (
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_q <= 1'b0;
-      cell_open_q <= 1'b0;
       bank_q <= 1'b0;
     end else begin
       if (dispatch) begin
         busy_q <= 1'b1;
       end else if (param_taken) begin
         busy_q <= 1'b0;
-      end
-      if (pop & header & (opcode == OpCellWrite)) begin
-        cell_open_q <= 1'b1;
-      end else if (cell_write_done) begin
-        cell_open_q <= 1'b0;
       end
       if (pop & header & (opcode == OpSlotSwap)) begin
         bank_q <= ~bank_q;
@@ -322,6 +314,21 @@ module srstx_cmd (
       cell_write_ref <= head[8:0];
     end
   end
+
+  // A symbol start is not held for a cell write ahead of it. The tracker lands
+  // the write in its slot the cycle after it gets cell_write, two cycles before
+  // the tracker read of the earliest symbol start behind it. The check starts
+  // at the first reset. reset_seen is a bit, so it starts at 0 even from a
+  // random start, and synthesis drops it with the assertion.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) cell_write |=> cell_write_done);
 
   // Global registers
   assign global_write = pop & header & (opcode == OpGlobalWrite);

@@ -346,9 +346,20 @@ module srstx_symctl
     end
   end
 
-  // No symbol setup arrives before the last one is loaded
+  // No symbol setup arrives before the last one is loaded. The check waits
+  // for the first reset, because a random start state can break the rule
+  // before reset has acted. reset_seen is a bit, so it starts at 0 even from
+  // a random start, and synthesis drops it with the assertion.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (!(setup_seq_valid && (seq_step != '0 || seq_done)));
     end
   end

@@ -1,9 +1,10 @@
-// Cell tracker: 16 cell slots in flops, updated by one sequential engine.
-// The engine takes a pending cell write first, else the next measurement
-// report, copies the slot into staging registers, builds the new filtered
-// RSRP, pathloss and drift there (one multiplier, one iterative divider and
-// the oldest timing from the history macro) and commits every field of the
-// slot in one cycle, so a symbol never reads a half-updated cell.
+// Cell tracker: 16 cell slots in flops and one sequential engine for the
+// measurement reports. The engine copies a slot into staging registers, builds
+// the new filtered RSRP and drift there (one multiplier, one iterative divider
+// and the oldest timing from the history macro) and commits every field of the
+// slot in one cycle, so a symbol never reads a half-updated cell. A cell write
+// lands in its slot the cycle after it arrives, whether or not a report is in
+// progress, and the engine checks the slot again before it commits.
 module srstx_tracker (
   input  logic        clk,
   input  logic        reset,
@@ -36,23 +37,27 @@ module srstx_tracker (
 
   localparam int Cells = 16;
 
+  // A slot is split by what loads it: the setting by a cell write, the
+  // pathloss by a write or a commit, and the measured state by a commit or a
+  // clearing write.
   typedef struct packed {
     logic        enable;
     logic [9:0]  id;
     logic [8:0]  ref_power;
+  } setting_t;
+
+  typedef struct packed {
     logic        f_valid;
     logic [15:0] f;
-    logic [12:0] pl;
     logic [19:0] off;
     logic [15:0] drift;
     logic [15:0] last_slot;
     logic [4:0]  history_count;
     logic [3:0]  history_index;
-  } cell_t;
+  } measure_t;
 
   typedef enum logic [2:0] {
     Idle,
-    CellLoad,
     Match,
     Load,
     Report,
@@ -63,25 +68,41 @@ module srstx_tracker (
   // formed in step 2, and the history word read in Load arrives in StepFilter.
   localparam logic [4:0] StepDiff = 5'd1;
   localparam logic [4:0] StepFilter = 5'd3;
-  localparam logic [4:0] StepPathloss = 5'd4;
-  localparam logic [4:0] StepDivideStart = 5'd5;
-  localparam logic [4:0] StepDrift = 5'd22;
+  localparam logic [4:0] StepDivideStart = 5'd4;
+  localparam logic [4:0] StepDrift = 5'd21;
 
-  cell_t              cells_q [Cells];
-  cell_t              stage_q;
-  cell_t              selected;
-  cell_t              cleared;
+  setting_t           settings_q [Cells];
+  logic [12:0]        pathloss_q [Cells];
+  measure_t           measures_q [Cells];
+  measure_t           stage_q;
+  logic [8:0]         stage_ref_q;
+  measure_t           selected;
   engine_t            state_q;
   logic [4:0]         step_q;
   logic [3:0]         slot_q;
+  logic [3:0]         engine_slot;
   logic               commit;
-  logic               cell_commit_q;
+  logic               commit_keep;
+  logic               history_write;
+  logic               stale_q;
+  logic               moved_q;
+  logic [8:0]         commit_ref;
+  logic [12:0]        commit_pl;
   logic               request_q;
   logic [3:0]         request_slot_q;
   logic               request_enable_q;
   logic [9:0]         request_id_q;
   logic [8:0]         request_ref_q;
   logic               request_clk;
+  logic               target_enable;
+  logic [9:0]         target_id;
+  logic               target_f_valid;
+  logic [11:0]        target_f_high;
+  logic               write_clears;
+  logic               write_engine;
+  logic               write_ref;
+  logic               write_lower;
+  logic [12:0]        write_pl;
   logic               report_clk;
   logic [9:0]         id_q;
   logic [11:0]        rsrp_q;
@@ -99,7 +120,6 @@ module srstx_tracker (
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] filter_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [12:0]        pl_next;
   logic               history_read;
   logic [7:0]         history_address;
   // Bits 63:36 of a history word are written as zero and never read.
@@ -130,7 +150,7 @@ module srstx_tracker (
     end
   end
 
-  // Pending cell write
+  // Cell write, registered on arrival from the command unit
   srstx_clock_gate u_request_gate (
     .clk       (clk),
     .enable    (cell_write),
@@ -149,15 +169,16 @@ module srstx_tracker (
   always_ff @(posedge clk) begin
     if (reset) begin
       request_q <= 1'b0;
-    end else if (cell_write) begin
-      request_q <= 1'b1;
-    end else if (state_q == CellLoad) begin
-      request_q <= 1'b0;
+    end else begin
+      request_q <= cell_write;
     end
   end
 
+  // The write lands at the end of the request_q cycle.
+  assign cell_write_done = request_q;
+
   // Engine state
-  assign report_pop = (state_q == Idle) & ~request_q & report_valid;
+  assign report_pop = (state_q == Idle) & report_valid;
   assign commit = (state_q == Commit);
 
   always_ff @(posedge clk) begin
@@ -165,20 +186,13 @@ module srstx_tracker (
       state_q <= Idle;
       step_q <= '0;
       slot_q <= '0;
-      cell_commit_q <= 1'b0;
     end else begin
       case (state_q)
         Idle: begin
-          if (request_q) begin
-            state_q <= CellLoad;
-            slot_q <= request_slot_q;
-            cell_commit_q <= 1'b1;
-          end else if (report_valid) begin
+          if (report_valid) begin
             state_q <= Match;
-            cell_commit_q <= 1'b0;
           end
         end
-        CellLoad: state_q <= Commit;
         Match: begin
           if (found) begin
             state_q <= Load;
@@ -197,16 +211,9 @@ module srstx_tracker (
             state_q <= Commit;
           end
         end
+        Commit: state_q <= moved_q ? Match : Idle;
         default: state_q <= Idle;
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cell_write_done <= 1'b0;
-    end else begin
-      cell_write_done <= commit & cell_commit_q;
     end
   end
 
@@ -229,7 +236,7 @@ module srstx_tracker (
   // Lowest enabled slot that holds the report's cell id
   always_comb begin
     for (int i = 0; i < Cells; i++) begin
-      id_match[i] = cells_q[i].enable & (cells_q[i].id == id_q);
+      id_match[i] = settings_q[i].enable & (settings_q[i].id == id_q);
     end
   end
 
@@ -244,15 +251,7 @@ module srstx_tracker (
 
   assign found = |id_match;
 
-  // A cell write to a disabled slot or with a new cell id starts from a cleared slot
-  assign selected = cells_q[slot_q];
-
-  always_comb begin
-    cleared = '0;
-    cleared.enable = 1'b1;
-    cleared.id = request_id_q;
-    cleared.ref_power = request_ref_q;
-  end
+  assign selected = measures_q[slot_q];
 
   // Local copy of the coefficient, to keep the wire from the command unit
   // out of the multiplier's cycle. A global write is held while a symbol is
@@ -276,8 +275,6 @@ module srstx_tracker (
     return 13'(signed'({ref_power, 2'd0})) - 13'(signed'(f_high));
   endfunction
 
-  assign pl_next = pathloss(request_ref_q, selected.f[15:4]);
-
   // History macro: one word a report, {slot stamp, timing}, 16 a cell
   assign history_read = (state_q == Load) & (selected.history_count != 5'd0);
   assign history_address = commit ? {slot_q, stage_q.history_index - 4'd1} :
@@ -287,8 +284,8 @@ module srstx_tracker (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .request    (history_read | (commit & ~cell_commit_q)),
-    .write      (commit),
+    .request    (history_read | history_write),
+    .write      (history_write),
     .address    (history_address),
     .write_data ({28'd0, now_q, timing_q}),
     .read_data  (history_data)
@@ -342,25 +339,11 @@ module srstx_tracker (
   // Staging registers
   always_ff @(posedge clk) begin
     case (state_q)
-      CellLoad: begin
-        if (!request_enable_q) begin
-          stage_q <= '0;
-        end else if (!selected.enable || (selected.id != request_id_q)) begin
-          stage_q <= cleared;
-        end else begin
-          stage_q <= selected;
-          stage_q.ref_power <= request_ref_q;
-          stage_q.pl <= selected.f_valid ? pl_next : '0;
-        end
-      end
       Load: stage_q <= selected;
       Report: begin
         if (step_q == StepFilter) begin
           stage_q.f <= stage_q.f_valid ? filter_sum[23:8] : rsrp_scaled;
           stage_q.f_valid <= 1'b1;
-        end
-        if (step_q == StepPathloss) begin
-          stage_q.pl <= pathloss(stage_q.ref_power, stage_q.f[15:4]);
         end
         if (step_q == StepDrift) begin
           stage_q.drift <= drift_next;
@@ -376,28 +359,130 @@ module srstx_tracker (
     endcase
   end
 
-  // Cell slots, each on its own gated clock and written only by a commit
-  for (genvar i = 0; i < Cells; i++) begin : g_cell
-    logic  cell_clk;
-    cell_t cell_q;
+  // Cell write against the slot as it stands
+  assign target_enable = settings_q[request_slot_q].enable;
+  assign target_id = settings_q[request_slot_q].id;
+  assign target_f_valid = measures_q[request_slot_q].f_valid;
+  assign target_f_high = measures_q[request_slot_q].f[15:4];
 
-    srstx_clock_gate u_cell_gate (
+  assign write_clears = ~request_enable_q | ~target_enable | (target_id != request_id_q);
+  assign write_pl = (write_clears | ~target_f_valid) ? '0 : pathloss(request_ref_q, target_f_high);
+
+  // Writes that meet the report in progress. The report takes effect at its
+  // commit. A write that clears its slot before then drops the commit, as if
+  // the report had come just before the write, and a new reference power goes
+  // into the committed pathloss. A write that gives the report's cell id to a
+  // lower slot sends the report back to Match, since it now belongs there.
+  assign engine_slot = (state_q == Match) ? found_slot : slot_q;
+  assign write_engine = request_q & (request_slot_q == engine_slot);
+  assign write_ref = write_engine & ~write_clears;
+  assign write_lower = request_q & request_enable_q & (request_id_q == id_q) & (request_slot_q < engine_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset || (state_q == Idle) || (state_q == Commit)) begin
+      stale_q <= 1'b0;
+      moved_q <= 1'b0;
+    end else begin
+      if (write_engine & write_clears) begin
+        stale_q <= 1'b1;
+      end
+      if (write_lower) begin
+        moved_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_ref) begin
+      stage_ref_q <= request_ref_q;
+    end else if (state_q == Load) begin
+      stage_ref_q <= settings_q[slot_q].ref_power;
+    end
+  end
+
+  assign commit_keep = commit & ~stale_q & ~moved_q & ~(write_engine & write_clears);
+  assign commit_ref = write_ref ? request_ref_q : stage_ref_q;
+  assign commit_pl = pathloss(commit_ref, stage_q.f[15:4]);
+
+  // A report sent back to Match must not write its history word, because the
+  // slot keeps its history. A clearing write in the Commit cycle is left out of
+  // this term, to keep the slot lookup off the macro's request path. That is
+  // harmless, since a cleared slot never reads its old words.
+  assign history_write = commit & ~stale_q & ~moved_q;
+
+  // Cell slots. A disabled slot keeps the written id and reference power,
+  // which nothing reads.
+  for (genvar i = 0; i < Cells; i++) begin : g_cell
+    logic        write_here;
+    logic        commit_here;
+    logic        setting_clk;
+    logic        pathloss_clk;
+    logic        measure_clk;
+    setting_t    setting_q;
+    logic [12:0] pl_q;
+    measure_t    measure_q;
+
+    assign write_here = request_q & (request_slot_q == 4'(i));
+    assign commit_here = commit_keep & (slot_q == 4'(i));
+
+    srstx_clock_gate u_setting_gate (
       .clk       (clk),
-      .enable    (commit & (slot_q == 4'(i))),
+      .enable    (write_here),
       .reset     (reset),
       .scan_en   (scan_en),
-      .gated_clk (cell_clk)
+      .gated_clk (setting_clk)
     );
 
-    always_ff @(posedge cell_clk) begin
+    srstx_clock_gate u_pathloss_gate (
+      .clk       (clk),
+      .enable    (write_here | commit_here),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (pathloss_clk)
+    );
+
+    srstx_clock_gate u_measure_gate (
+      .clk       (clk),
+      .enable    (commit_here | (write_here & write_clears)),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (measure_clk)
+    );
+
+    always_ff @(posedge setting_clk) begin
       if (reset) begin
-        cell_q <= '0;
+        setting_q <= '0;
       end else begin
-        cell_q <= stage_q;
+        setting_q <= {request_enable_q, request_id_q, request_ref_q};
       end
     end
 
-    assign cells_q[i] = cell_q;
+    always_ff @(posedge pathloss_clk) begin
+      if (reset) begin
+        pl_q <= '0;
+      end else if (commit_here) begin
+        pl_q <= commit_pl;
+      end else begin
+        pl_q <= write_pl;
+      end
+    end
+
+    // A clearing write loads the staged values too, but with F not valid and
+    // an empty history, so F, the offset, the drift and the last report slot
+    // stay unused or masked until the next commit. They need no clearing and
+    // no reset, and every slot shares one set of data inputs.
+    always_ff @(posedge measure_clk) begin
+      measure_q <= stage_q;
+      if (reset || !commit_here) begin
+        measure_q.f_valid <= 1'b0;
+        measure_q.history_count <= '0;
+        measure_q.history_index <= '0;
+      end
+    end
+
+    assign settings_q[i] = setting_q;
+    assign pathloss_q[i] = pl_q;
+    assign measures_q[i] = measure_q;
   end
 
   // Read port for a symbol's setup
@@ -409,11 +494,37 @@ module srstx_tracker (
     .gated_clk (read_clk)
   );
 
+  // A slot with no report since it was cleared reads as zero.
   always_ff @(posedge read_clk) begin
-    cell_pl <= cells_q[read_slot].pl;
-    cell_off <= cells_q[read_slot].off;
-    cell_drift <= cells_q[read_slot].drift;
-    cell_last_slot <= cells_q[read_slot].last_slot;
+    cell_pl <= pathloss_q[read_slot];
+    if (measures_q[read_slot].history_count == '0) begin
+      cell_off <= '0;
+      cell_drift <= '0;
+      cell_last_slot <= '0;
+    end else begin
+      cell_off <= measures_q[read_slot].off;
+      cell_drift <= measures_q[read_slot].drift;
+      cell_last_slot <= measures_q[read_slot].last_slot;
+    end
+  end
+
+  // Assertion only. A bit variable starts at 0 even from a random start, so
+  // the check waits for the first reset. Synthesis drops it with the assertion.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A symbol start leaves the command queue at least a cycle after a cell
+  // write ahead of it and reads here three cycles later, when the write has
+  // landed.
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
+      assert (!(read_valid && (cell_write || request_q)));
+    end
   end
 
 endmodule
