@@ -174,15 +174,58 @@ if {[llength $chains] != $core_chains + $::env(SCAN_CHAINS_MEAS)} {
   error "Expected [expr {$core_chains + $::env(SCAN_CHAINS_MEAS)}] chains"
 }
 
-# Move a crossing endpoint away from the end of its chain
+# Flops with a synchronous reset: the gate that drives D reads a copy of a
+# synchronized reset, found from the reset synchronizers' bypass cells
+# through buffers and inverters.
+array set reset_net {}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[string match *reset_sync*u_bypass [$inst getName]]} {
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $nets] != 2} {
+  error "Expected the bypass cells of two reset synchronizers, found [llength $nets]"
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  if {[info exists reset_net($net)]} {
+    continue
+  }
+  set reset_net($net) 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+array set has_reset {}
+foreach flop $flops {
+  set driver [driver_of [[$flop findITerm D] getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [info exists reset_net([$iterm getNet])]} {
+      set has_reset($flop) 1
+    }
+  }
+}
+puts "[array size has_reset] scan flops with a synchronous reset"
+
+# End each chain on a flop with a reset, so that scan_out is known after a
+# reset in functional mode, and never on a crossing endpoint, whose output
+# can be metastable.
 set ordered {}
 foreach chain $chains {
   set position [expr {[llength $chain] - 1}]
-  while {$position >= 0 && [info exists crossing([lindex $chain $position])]} {
+  while {$position >= 0 && ([info exists crossing([lindex $chain $position])]
+         || ![info exists has_reset([lindex $chain $position])])} {
     incr position -1
   }
   if {$position < 0} {
-    error "A chain holds only crossing endpoints"
+    error "A chain holds no flop with a reset that is not a crossing endpoint"
   }
   set tail [lindex $chain $position]
   set chain [lreplace $chain $position $position]
