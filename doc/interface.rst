@@ -207,7 +207,7 @@ A Zadoff-Chu sequence uses the root q. With A = N_ZC · (u + 1):
 
 The phase of element n is defined through three residues modulo N_ZC kept per
 beat. At beat 0, R = q · m_s(m_s+1)/2, D = q · (m_s + 1), and
-S = E·D + q·E(E-1)/2. After each beat, R = R + S, S = S + E²·q and D = D + E·q,
+S = E·D + q·E(E-1)/2, each modulo N_ZC. After each beat, R = R + S, S = S + E²·q and D = D + E·q,
 each modulo N_ZC. With pn(x) = (x · W) >> 11 taken modulo 2^24:
 
 * base(j) = (ramp0 + jE·step - pn(R)) mod 2^24
@@ -249,8 +249,9 @@ start was accepted, and the beats of a symbol come in consecutive cycles.
 Back-to-back symbols stream without a gap when each has at least 24 beats.
 
 ``ta_valid`` is high for one cycle, the cycle after the first beat of a symbol
-is taken, with that symbol's ``ta_offset``. ``ta_offset`` holds its value until
-the next strobe.
+is taken, with that symbol's ``ta_offset``. ``ta_offset`` is 0 after a core
+reset and holds its value until the next strobe. ``ifft_start_bin`` and
+``ifft_data`` are undefined while ``ifft_valid`` is low.
 
 Commands act in stream order. A symbol start waits while an earlier symbol is
 still in setup, that is, until the stream has taken its parameters. A slot swap,
@@ -263,10 +264,11 @@ The tracker applies one report at a time and commits all of a cell's fields in
 one cycle. A cell write takes effect within two cycles of leaving the command
 queue, whether a report is in progress or not, and no command waits for it. A
 report takes effect at its commit, as if it had come just before every cell
-write that landed while it was in progress: it is dropped if its slot was
+write that landed while it was in progress, with one exception: it is dropped if its slot was
 cleared or given another cell id, it is committed with PL from the new
-reference power if only that changed, and it is matched again if its cell id
-was given to a lower slot. A report takes its slot stamp when the tracker takes
+reference power if only that changed, and, as the exception, it is matched
+again (as if it had come after the write) if its cell id was given to a lower
+slot. A report takes its slot stamp when the tracker takes
 it and reads ``filt_a`` at its filter step, so a slot swap or ``filt_a`` write
 that meets a report in progress may or may not count for it. A symbol reads the
 cell state committed before its tracker read. A report that arrives while a symbol start is
@@ -318,6 +320,11 @@ The memories are not initialized. A schedule entry, table word or length entry
 must be written before a symbol reads it, or the symbol's output is undefined.
 A word accepted in the two cycles before a reset reaches the logic (after
 ``rst_core_n`` falls) may or may not take effect.
+
+A reset pin acts through its two-flop synchronizer, so the logic enters reset
+at the second or third edge of its clock after the pin falls and leaves it as
+late after the pin rises. While ``test_mode`` is high the synchronizer is
+bypassed: the reset acts from the pin at once and ends when the pin rises.
 
 While the core side is in reset, ``cmd_ready``, ``ifft_valid`` and ``ta_valid``
 are low. While either side is in reset, ``meas_ready`` is low. ``cmd_ready``

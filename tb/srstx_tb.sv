@@ -36,6 +36,10 @@ module srstx_tb;
   localparam int SYNC_FLOPS = 2;
   localparam int RESET_TAKES = SYNC_FLOPS + 1;
 
+  // test_mode changes halfway through a reset of both sides, so both
+  // synchronized resets are asserted whichever way the bypass selects.
+  localparam int MODE_CHANGE_EDGES = 8;
+
   localparam real MEAS_PERIOD_NS = 2.0345;
   localparam real MEAS_PHASE_NS = 0.3131;
   localparam int WATCHDOG_CYCLES = 20000;
@@ -218,6 +222,9 @@ module srstx_tb;
   logic [63:0] race_cmd_word;
   bit  race_cmd_start;
   int  reset_kind;
+  int  reset_mode;
+  bit  mode_pending;
+  bit  mode_value;
   int  reset_trigger;
   longint reset_param;
   bit  reset_wait;
@@ -435,6 +442,9 @@ module srstx_tb;
     race_cmd_word = '0;
     race_cmd_start = 0;
     reset_kind = 3;
+    reset_mode = 0;
+    mode_pending = 0;
+    mode_value = 0;
     reset_trigger = TRIGGER_CYCLES;
     reset_param = 0;
     reset_wait = 0;
@@ -567,6 +577,15 @@ module srstx_tb;
       meas_request = 1;
       meas_queue.delete();
     end
+    if (reset_mode[1]) begin
+      if (reset_kind != 3) begin
+        report_error(scenario, "test_mode may change only inside a reset of both sides");
+        finish_run();
+        return;
+      end
+      mode_pending = 1;
+      mode_value = reset_mode[0];
+    end
   endtask
 
   task automatic step_sequencer();
@@ -662,6 +681,7 @@ module srstx_tb;
           case (op_state)
             0: begin
               reset_kind = int'(op[49:48]);
+              reset_mode = int'(op[51:50]);
               reset_trigger = int'(op[47:40]);
               reset_param = longint'(op[31:0]);
               wait_count = reset_param;
@@ -761,7 +781,13 @@ module srstx_tb;
   endtask
 
   task automatic drive_core_reset();
-    if (core_pin_low && core_low_core_edges >= RESET_CORE_CYCLES && core_low_meas_edges >= RESET_MEAS_CYCLES) begin
+    if (mode_pending && core_pin_low && meas_pin_low && core_low_core_edges >= MODE_CHANGE_EDGES) begin
+      test_mode = mode_value;
+      mode_pending = 0;
+      $display("INFO cycle %0d test_mode %b", cycle, test_mode);
+    end
+    if (core_pin_low && !mode_pending && core_low_core_edges >= RESET_CORE_CYCLES
+        && core_low_meas_edges >= RESET_MEAS_CYCLES) begin
       rst_core_n = 1'b1;
       core_pin_low = 0;
       core_release_cycle = cycle;
@@ -871,7 +897,7 @@ module srstx_tb;
     bit in_reset;
     bit after_reset;
     in_reset = core_pin_low && cycle >= core_assert_cycle + RESET_TAKES;
-    after_reset = !core_pin_low && core_release_cycle >= 0 && cycle < core_release_cycle + SYNC_FLOPS;
+    after_reset = !core_pin_low && core_release_cycle >= 0 && !test_mode && cycle < core_release_cycle + SYNC_FLOPS;
 
     // Reset of the core side
     if (discard_pending && cycle >= core_assert_cycle + RESET_TAKES) begin
@@ -887,6 +913,10 @@ module srstx_tb;
       ta_known = 0;
       gapless_check = -1;
     end
+    // In test mode the reset skips the synchronizer, and the interface gives
+    // no delay to the ports, so they are not judged until the synchronized
+    // reset would have acted. Everything sent before the pulse is discarded.
+    if (test_mode && core_pin_low && cycle > core_assert_cycle && !in_reset) return;
     if (in_reset || after_reset) begin
       if (cmd_ready !== 1'b0) report_error(scenario, $sformatf("cmd_ready is %b during core reset", cmd_ready));
       if (ifft_valid !== 1'b0) report_error(scenario, $sformatf("ifft_valid is %b during core reset", ifft_valid));
@@ -1078,7 +1108,8 @@ module srstx_tb;
       meas_low_meas_edges = 0;
       meas_assert_cycle = meas_cycle;
       meas_valid = 1'b0;
-    end else if (meas_pin_low && meas_low_meas_edges >= RESET_MEAS_CYCLES && meas_low_core_edges >= RESET_CORE_CYCLES) begin
+    end else if (meas_pin_low && !mode_pending && meas_low_meas_edges >= RESET_MEAS_CYCLES
+                 && meas_low_core_edges >= RESET_CORE_CYCLES) begin
       rst_meas_n = 1'b1;
       meas_pin_low = 0;
       meas_release_cycle = meas_cycle;
@@ -1105,7 +1136,7 @@ module srstx_tb;
     if (meas_pin_low || core_pin_low) return;
     if (meas_release_cycle >= 0 && core_release_cycle >= 0) meas_known = 1;
     if (!meas_known) return;
-    if (meas_cycle < meas_release_cycle + SYNC_FLOPS) begin
+    if (!test_mode && meas_cycle < meas_release_cycle + SYNC_FLOPS) begin
       if (meas_ready !== 1'b0) report_error(scenario, $sformatf("meas_ready is %b during measurement reset", meas_ready));
       return;
     end

@@ -54,6 +54,12 @@ LENGTHS = {
 CODE = {m: c for c, m in LENGTHS.items()}
 COMB_CODE = {2: 0, 4: 1, 8: 2}
 
+# A length entry with form30 set and an N_ZC below u + 1, which the block
+# takes as written, so the root must be reduced modulo N_ZC
+SMALL_ZC_CODE = 27
+SMALL_ZC_M = 36
+SMALL_ZC_N = 13
+
 
 def state_of(value):
     if isinstance(value, (int, float, str, bytes, bool, type(None))):
@@ -199,8 +205,14 @@ class Case:
         if not free:
             self.unsettled_reports += 1
 
-    def reset(self, core, meas, trigger=TRIGGER_CYCLES, param=0):
-        self.op(OP_RESET, (int(core) | (int(meas) << 1)) << 48 | (trigger << 40) | param)
+    def reset(self, core, meas, trigger=TRIGGER_CYCLES, param=0, test_mode=None):
+        """A reset pulse; test_mode, when given, is set while both pins are low."""
+        mode = 0
+        if test_mode is not None:
+            if not (core and meas):
+                raise RuntimeError(f"{self.name}: test_mode changes only inside a reset of both sides")
+            mode = 2 | int(test_mode)
+        self.op(OP_RESET, (int(core) | (int(meas) << 1) | (mode << 2)) << 48 | (trigger << 40) | param)
         for model in self.branches:
             if core:
                 model.reset_core()
@@ -326,9 +338,15 @@ def write_table(case, groups=range(30)):
         case.command(cmds.table_write(64 + code, cmds.length_entry(m)))
 
 
-def entry(start_block=0, comb=2, n_cs=0, m=24, cell=0, p0=-160, alpha=128, f_cl=0, ta_base=0):
-    return cmds.schedule_entry(start_block, COMB_CODE[comb], n_cs, CODE[m], cell,
-                               p0, alpha, f_cl, ta_base)
+def entry(start_block=0, comb=2, n_cs=0, m=24, cell=0, p0=-160, alpha=128, f_cl=0, ta_base=0,
+          code=None):
+    return cmds.schedule_entry(start_block, COMB_CODE[comb], n_cs, CODE[m] if code is None else code,
+                               cell, p0, alpha, f_cl, ta_base)
+
+
+def small_zc_entry():
+    reciprocal = (2**36 + SMALL_ZC_N) // (2 * SMALL_ZC_N)
+    return SMALL_ZC_M | (SMALL_ZC_N << 11) | (1 << 22) | (reciprocal << 32)
 
 
 def install(case, resources):
@@ -466,6 +484,11 @@ def build_comb(rng):
     resources[77] = entry(start_block=30, comb=2, n_cs=3, m=30, cell=1, ta_base=-90)
     resources[78] = entry(start_block=31, comb=4, n_cs=4, m=18, cell=0, ta_base=90)
     resources[79] = entry(start_block=32, comb=2, n_cs=5, m=6, cell=0, ta_base=5)
+    for resource, comb in ((80, 4), (81, 8), (82, 2)):
+        resources[resource] = entry(start_block=40 + resource, comb=comb, n_cs=rng.randrange(16),
+                                    cell=resource % 3, ta_base=rng.randrange(-4000, 4000),
+                                    code=SMALL_ZC_CODE)
+    case.command(cmds.table_write(64 + SMALL_ZC_CODE, small_zc_entry()))
     install(case, resources)
     standard_cells(case)
     case.settle(drain=True)
@@ -506,6 +529,12 @@ def build_comb(rng):
     case.wait(60)
     case.start(77, 4, 1, 1)
     case.wait(8, drain=True)
+
+    case.label("form30 with a small N_ZC")
+    for resource in (80, 81, 82):
+        for u in (3, 11, 12, 13, 20, 25, 29):
+            case.start(resource, u, u & 1, rng.randrange(8))
+        case.wait(8, drain=True)
 
     case.label("long Zadoff-Chu")
     case.start(70, 0, 0, 0)
@@ -651,6 +680,8 @@ def build_writes(rng):
         1: entry(start_block=51, comb=2, n_cs=4, m=48, cell=0, ta_base=-100),
         2: entry(start_block=52, comb=8, n_cs=1, m=6, cell=1, ta_base=1000),
         3: entry(start_block=53, comb=4, n_cs=7, m=36, cell=2, ta_base=-2000),
+        4: entry(start_block=54, comb=8, n_cs=4, m=6, cell=4, ta_base=700),
+        5: entry(start_block=55, comb=8, n_cs=5, m=6, cell=6, ta_base=-700),
     })
     standard_cells(case)
     case.settle(drain=True)
@@ -732,6 +763,35 @@ def build_writes(rng):
         case.settle()
         case.start(3, 6, 1, 2)
         case.wait(4, drain=True)
+
+    # The held word reaches the queue in every cycle around the one in which
+    # the symbol's parameters are taken, with the next word right behind it.
+    case.label("held word as a symbol is taken")
+    for gap in range(4, 44):
+        case.start(2, gap % 30, 0, 3)
+        case.command(cmds.global_write(0, 40 + 2 * gap), gap=gap)
+        case.start(2, gap % 30, 1, 3, gap=0)
+        case.wait(4, drain=True)
+    case.command(cmds.global_write(0, 92))
+
+    # Slot 4 is given the cell id of a report in progress on slot 6, so the
+    # report belongs to slot 4 once the write lands. Both slots are cleared
+    # after each round, so the model's two outcomes merge again.
+    case.label("cell id moves to a lower slot")
+    for delta in range(0, 64, 2):
+        cell(case, 4, 444, 16)
+        cell(case, 6, 606, 36)
+        track(case, 606, [(-1320 - delta, 4000 + 40 * delta)])
+        word = cmds.report_word(606, -1280 + 3 * delta, 4100 + 40 * delta)
+        case.race(delta, word, cmds.cell_write(4, 1, 606, 20))
+        case.settle()
+        case.start(4 if delta % 4 == 0 else 5, delta % 30, 0, 1)
+        case.wait(4, drain=True)
+        cell(case, 4, 0, 0, enable=0)
+        cell(case, 6, 0, 0, enable=0)
+        case.settle()
+        if len(case.branches) != 1:
+            raise RuntimeError(f"{case.name}: model branches remain after slots 4 and 6 were cleared")
     return case
 
 
@@ -943,6 +1003,65 @@ def build_reset_both(rng):
         case.start(0, 8, 0, 0)
         case.start(3, 9, 1, 3)
         case.wait(4, drain=True)
+
+    # Capture mode: test_mode high and scan_en low. The resets follow their
+    # pins, and the block must work as in functional mode.
+    case.label("test mode entered in reset")
+    case.start(1, 3, 0, 0)
+    case.reset(True, True, TRIGGER_BEATS, 20, test_mode=True)
+    case.start(0, 4, 0, 1, gap=0)
+    case.start(3, 5, 1, 2, gap=0)
+    case.wait(4, drain=True)
+    configure(case)
+    case.ready(READY_RANDOM, 170, 3)
+    for resource in (1, 0, 2, 3):
+        case.start(resource, 6 + resource, resource & 1, resource)
+    case.ready(READY_HIGH)
+    case.wait(4, drain=True)
+
+    case.label("test mode core reset")
+    for trigger, param, low in ((TRIGGER_BEATS, 40, False), (TRIGGER_CYCLES, 12, True),
+                                (TRIGGER_AFTER_CMD, 3, False)):
+        if low:
+            case.ready(READY_LOW)
+        case.start(1, 10, 0, 0)
+        case.start(2, 11, 1, 1)
+        case.reset(True, False, trigger, param)
+        case.start(0, 12, 0, 0, gap=0)
+        case.start(3, 13, 0, 1, gap=0)
+        case.pause(30)
+        case.ready(READY_HIGH)
+        case.wait(4, drain=True)
+        configure(case)
+
+    case.label("test mode meas reset")
+    cell(case, 5, 555, 30)
+    case.settle(drain=True)
+    for round_index in range(2):
+        case.start(1, round_index, 0, 0)
+        for index in range(3):
+            case.report(cmds.report_word(555, -1000 - 10 * index, 4000 * index), gap=1,
+                        uncertain=True, free=True)
+        case.reset(False, True, TRIGGER_CYCLES, 5 + 7 * round_index)
+        case.report(cmds.report_word(101, -1300 - 16 * round_index, 900 + 64 * round_index),
+                    gap=0, free=True)
+        case.start(0, 4, 0, 1)
+        case.wait(4, drain=True)
+        scrub(case, 5, 555, 30, 3)
+        case.start(3, 5, 0, 2)
+        case.wait(4, drain=True)
+
+    case.label("test mode left in reset")
+    case.start(2, 14, 0, 2)
+    for index in range(2):
+        case.report(cmds.report_word(101, -950 - index, 300 * index), gap=2, free=True)
+    case.reset(True, True, TRIGGER_CYCLES, 8, test_mode=False)
+    case.start(0, 15, 0, 0, gap=0)
+    case.wait(4, drain=True)
+    configure(case)
+    case.start(0, 16, 1, 0)
+    case.start(3, 17, 0, 3)
+    case.wait(4, drain=True)
     return case
 
 
