@@ -36,6 +36,10 @@ endef
 
 LAYOUT_TOOL = laypnr -exit -no_splash -threads $(THREADS)
 
+# Bounds of the clock tree builder, in the router's own options. Without a
+# skew bound it spends skew on timing.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
 # Equivalence of a netlist with the RTL: $(1) the netlist, $(2) the folder
 define check_equivalence
 EQUIV_TOP=$(DESIGN) EQUIV_RTL='$(RTL)' EQUIV_LIBS='$(TIMING_LIBS)' EQUIV_STAGES=$(SYNTH_DIR)/stages \
