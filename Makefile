@@ -25,7 +25,8 @@ MACRO_LIBS  := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 TIMING_LIBS := $(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)) $(DRIVER_LIB_FILES) $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci tools model bench synth floorplan scan_swap pdn scan_stitch place \
+.PHONY: all ci tools model bench synth floorplan scan_swap pdn scan_stitch place cts route finish \
+  timing gds views picture signoff own_checks \
   layout_check equiv early floorplan_check clean FORCE
 
 all: ci
@@ -68,7 +69,7 @@ $(BUILD)/signoff/bench.sha: $(BENCH_SOURCES) FORCE
 	$(call stamp)
 
 $(BUILD)/signoff/bench.ok: $(BUILD)/signoff/bench.sha
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 	touch $@
 
 # Synthesis
@@ -80,22 +81,32 @@ $(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL) $(SDC_FILE) tools/synth.tcl tools
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(synthesize)
 
-# Layout to placement. Each stage reads the one before it from LAYOUT_DIR,
-# and depends on its own script and on every file of flow/ that is no stage.
-STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/place.tcl
-LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*)) $(SDC_FILE) tools/tools.mk
+# Layout. Each stage reads the one before it from LAYOUT_DIR, and depends
+# on its own script and on every file of flow/ that is no stage or report.
+# The stages after placement load both corners through flow/corners.tcl.
+STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/place.tcl \
+  flow/cts.tcl flow/route.tcl flow/finish.tcl
+REPORT_SCRIPTS := flow/corners.tcl flow/timing.tcl flow/view_lib.tcl flow/view_sdc.tcl flow/view_lef.tcl \
+  flow/picture.tcl
+LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*)) $(SDC_FILE) tools/tools.mk
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan_swap: $(LAYOUT_DIR)/2_scan_swap.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 scan_stitch: $(LAYOUT_DIR)/4_scan_stitch.odb
 place: $(LAYOUT_DIR)/5_place.odb
+cts: $(LAYOUT_DIR)/6_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+finish: $(LAYOUT_DIR)/8_finish.odb
 
 $(LAYOUT_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/2_scan_swap.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/3_pdn.sha: $(LAYOUT_DIR)/2_scan_swap.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/4_scan_stitch.sha: $(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/8_finish.sha: $(LAYOUT_DIR)/7_route.odb flow/finish.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
 
 $(LAYOUT_DIR)/%.sha:
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
@@ -108,6 +119,85 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 
 $(LAYOUT_DIR)/5_place.def $(LAYOUT_DIR)/5_place.v: $(LAYOUT_DIR)/5_place.odb
 	test -s $@
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_finish.odb
+	test -s $@
+
+# Timing of the final layout on extracted parasitics, one corner a session,
+# which also writes each corner's SPEF
+CORNERS := SS FF
+
+timing: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/timing_$(corner).rpt)
+
+$(LAYOUT_DIR)/timing_%.sha: $(LAYOUT_DIR)/8_finish.odb flow/timing.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
+
+$(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/timing_%.sha
+	TIMING_CORNER=$* $(call layout_stage,flow/timing.tcl,$(LAYOUT_DIR)/timing_$*.log)
+	cat $@
+
+$(LAYOUT_DIR)/final_%.spef: $(LAYOUT_DIR)/timing_%.rpt
+	test -s $@
+
+.SECONDARY: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/timing_$(corner).sha $(LAYOUT_DIR)/final_$(corner).spef)
+
+# GDS: the final DEF streamed with KLayout, with the kit's cell layouts
+# merged in. The macros have no layout in the kit and stay black boxes.
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py flow/config.mk
+	python3 scripts/merge_gds.py --def $< --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --black-box $(MACROS) --out $@
+
+# Hand-off views: LEF, Liberty at SS and FF, netlist, SDC of each mode,
+# SPEF and GDS. The Liberty views are written from constraints without the
+# port driver, which the model would count into every arc.
+VIEW_DIR := $(BUILD)/views
+MODES := func shift
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).gds \
+  $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/model.sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell' $< > $@
+	grep -q -E '^\s*set_driving_cell' $<
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model.sdc $(LAYOUT_DIR)/final_%.spef flow/view_lib.tcl flow/corners.tcl
+	mkdir -p $(@D)
+	TIMING_CORNER=$* VIEW_SDC=$< VIEW_DIR=$(VIEW_DIR) $(call layout_stage,flow/view_lib.tcl,$(VIEW_DIR)/lib_$*.log)
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(LAYOUT_DIR)/final_SS.spef flow/view_sdc.tcl flow/corners.tcl
+	mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_MODE_SDC=$< VIEW_DIR=$(VIEW_DIR) $(call layout_stage,flow/view_sdc.tcl,$(VIEW_DIR)/sdc_$*.log)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/8_finish.odb flow/view_lef.tcl flow/corners.tcl
+	mkdir -p $(@D)
+	TIMING_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(call layout_stage,flow/view_lef.tcl,$(VIEW_DIR)/lef.log)
+
+$(VIEW_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/final_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the routed layout. The router draws no picture, so OpenROAD
+# does it from the DEF.
+PICTURE_TOOL = openroad -exit -no_splash -threads $(THREADS)
+
+picture: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Checks on the placed layout: constraints, macros and supplies
 layout_check: $(LAYOUT_DIR)/check.ok
@@ -145,5 +235,49 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/floorplan_check.sha
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_place.def
 	touch $@
 
+# Sign-off. From a clean checkout this builds every stage to GDS and the
+# hand-off views, runs the sign-off command over the whole configuration
+# and then the project's own checks, and fails if either part failed. A
+# whole run takes tens of GB, so nothing else heavy should run beside it.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+OWN_CHECKS := scripts/check_scan_shift.py scripts/check_reset_x.py scripts/check_clock_skew.py \
+  scripts/check_slvt.py scripts/check_utilization.py
+CHECK_DIR := $(BUILD)/checks
+
+signoff: views
+	rm -f $(SIGNOFF_OUT).failed
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
+	$(MAKE) --no-print-directory -k own_checks
+	test ! -e $(SIGNOFF_OUT).failed
+
+own_checks: $(foreach script,$(OWN_CHECKS),$(CHECK_DIR)/$(basename $(notdir $(script))).ok)
+
+$(CHECK_DIR)/check_scan_shift.ok: $(LAYOUT_DIR)/final.v scripts/check_scan_shift.py
+	mkdir -p $(@D)
+	python3 scripts/check_scan_shift.py --netlist $< --work $(CHECK_DIR)/scan_shift --threads $(THREADS)
+	touch $@
+
+$(CHECK_DIR)/check_reset_x.ok: $(LAYOUT_DIR)/final.v scripts/check_reset_x.py
+	mkdir -p $(@D)
+	python3 scripts/check_reset_x.py --netlist $< --work $(CHECK_DIR)/reset_x --threads $(THREADS)
+	touch $@
+
+$(CHECK_DIR)/check_clock_skew.ok: $(LAYOUT_DIR)/8_finish.odb $(LAYOUT_DIR)/final_SS.spef scripts/check_clock_skew.py
+	mkdir -p $(@D)
+	python3 scripts/check_clock_skew.py --db $< --spef $(LAYOUT_DIR)/final_SS.spef \
+	  --work $(CHECK_DIR)/clock_skew --threads $(THREADS)
+	touch $@
+
+$(CHECK_DIR)/check_slvt.ok: $(LAYOUT_DIR)/final.def scripts/check_slvt.py
+	mkdir -p $(@D)
+	python3 scripts/check_slvt.py --def $<
+	touch $@
+
+$(CHECK_DIR)/check_utilization.ok: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def scripts/check_utilization.py
+	mkdir -p $(@D)
+	python3 scripts/check_utilization.py --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/final.def
+	touch $@
+
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/model $(BUILD)/signoff/bench* $(BUILD)/signoff/early*
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/model $(BUILD)/signoff/bench* $(BUILD)/signoff/early* \
+	  $(VIEW_DIR) $(CHECK_DIR) $(SIGNOFF_OUT)

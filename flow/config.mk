@@ -24,6 +24,19 @@ export SLOW_LIB_FILES   = $(foreach vt,$(LIB_VTS),\
                             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                           $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export DRIVER_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES   = $(foreach vt,$(LIB_VTS),\
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+                          $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export FAST_DRIVER_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export SS_LIB_FILES     = $(SLOW_LIB_FILES)
+export SS_DRIVER_LIB_FILES = $(DRIVER_LIB_FILES)
+export FF_LIB_FILES     = $(FAST_LIB_FILES)
+export FF_DRIVER_LIB_FILES = $(FAST_DRIVER_LIB_FILES)
+export RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG* SDF*
 export PLACE_SITE       = asap7sc7p5t
@@ -60,10 +73,15 @@ export PDN_M9_WIDTH     = 1.6
 export PDN_M9_PITCH     = 5.4
 export PDN_STACK_CUTS   = 2
 export PDN_CUT_PITCH    = 0.114
-export PDN_M5_WIDTH     = 0.12
-export PDN_M5_PITCH     = 4.32
+# The macro grids are wide and dense on M5 and M8 because each macro's
+# current comes down M9 from bumps up to 46 um away.
+export PDN_M5_WIDTH     = 0.504
+export PDN_M5_PITCH     = 2.16
 export PDN_M8_WIDTH     = 1.6
-export PDN_M8_PITCH     = 10.8
+export PDN_M8_PITCH     = 5.4
+export PDN_MACRO_STACK_ROWS = 4
+export PDN_M8_CORE_WIDTH = 0.288
+export PDN_M8_CORE_PITCH = 10.8
 export PDN_M8_RESISTANCE = 8.4e-3
 export PDN_M9_RESISTANCE = 8.9e-3
 
@@ -78,6 +96,37 @@ export SCAN_BUFFER_FANOUT = 24
 # Placement
 export PLACE_DENSITY    = 0.62
 export PLACE_SEED       = 1
+
+# Clock tree. Clock wires are estimated on M5, where the trunks are routed,
+# and not with the platform's clock value, which is near M1's.
+export CTS_WIRE_LAYER   = M5
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# Skew and slew aims in ps. The skew aim is well inside the 80 ps target
+# because routing and the 5% derate add to it.
+export CTS_MAX_SKEW     = 30
+export CTS_MAX_SLEW     = 55
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+
+# Repair margins in ps, after the tree and on global routes
+export SETUP_MARGIN     = 10
+export HOLD_MARGIN      = 5
+
+# Routing. Clock nets stay on M4 and above, away from the crowded M2 and M3.
+# Over the macros M6 is the only horizontal layer left to signals, and the
+# nets between the channels cross there, so it keeps more of its tracks.
+export CLOCK_MIN_LAYER  = M4
+export ROUTE_ADJUSTMENT = 0.2
+export ROUTE_OVER_MACRO_LAYER = M6
+export ROUTE_OVER_MACRO_ADJUSTMENT = 0.1
+export ROUTE_ITERATIONS = 64
+
+# Finishing and GDS
+export GDS_FILES        = $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export FILL_CELLS       = $(foreach vt,$(CELL_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Layout picture, in um a pixel
 export PICTURE_RESOLUTION = 0.4

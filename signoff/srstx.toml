@@ -72,3 +72,29 @@ scheme = "reset"
 from = ["u_meas_reset_sync.synced*", "u_core_reset_sync.synced*", "u_meas.u_meas_reset_sync.q*"]
 modes = ["func"]
 reason = "each domain's synchronized reset, into a two-flop synchronizer of the other clock that clears that side of the FIFO"
+
+# Supply from the chip's bumps: 16 um pads on a checkerboard, about 52 um
+# apart for each rail, each feeding the M9 straps of its own net that lie
+# under it (VDD straps at x = 3.51 + 5.4k um, VSS at 6.21 + 5.4k um).
+[power]
+sources.VDD = [
+  ["M9", 8.91, 23.04], ["M9", 14.31, 23.04], ["M9", 19.71, 23.04], ["M9", 62.91, 23.04],
+  ["M9", 68.31, 23.04], ["M9", 111.51, 23.04], ["M9", 116.91, 23.04], ["M9", 122.31, 23.04],
+  ["M9", 165.51, 23.04], ["M9", 170.91, 23.04], ["M9", 35.91, 69.12], ["M9", 41.31, 69.12],
+  ["M9", 84.51, 69.12], ["M9", 89.91, 69.12], ["M9", 95.31, 69.12], ["M9", 138.51, 69.12],
+  ["M9", 143.91, 69.12], ["M9", 149.31, 69.12], ["M9", 192.51, 69.12], ["M9", 197.91, 69.12],
+  ["M9", 8.91, 115.20], ["M9", 14.31, 115.20], ["M9", 19.71, 115.20], ["M9", 62.91, 115.20],
+  ["M9", 68.31, 115.20], ["M9", 111.51, 115.20], ["M9", 116.91, 115.20], ["M9", 122.31, 115.20],
+  ["M9", 165.51, 115.20], ["M9", 170.91, 115.20]
+]
+sources.VSS = [
+  ["M9", 33.21, 23.04], ["M9", 38.61, 23.04], ["M9", 44.01, 23.04], ["M9", 87.21, 23.04],
+  ["M9", 92.61, 23.04], ["M9", 135.81, 23.04], ["M9", 141.21, 23.04], ["M9", 146.61, 23.04],
+  ["M9", 189.81, 23.04], ["M9", 195.21, 23.04], ["M9", 200.61, 23.04], ["M9", 6.21, 69.12],
+  ["M9", 11.61, 69.12], ["M9", 17.01, 69.12], ["M9", 60.21, 69.12], ["M9", 65.61, 69.12],
+  ["M9", 71.01, 69.12], ["M9", 114.21, 69.12], ["M9", 119.61, 69.12], ["M9", 162.81, 69.12],
+  ["M9", 168.21, 69.12], ["M9", 173.61, 69.12], ["M9", 33.21, 115.20], ["M9", 38.61, 115.20],
+  ["M9", 44.01, 115.20], ["M9", 87.21, 115.20], ["M9", 92.61, 115.20], ["M9", 135.81, 115.20],
+  ["M9", 141.21, 115.20], ["M9", 146.61, 115.20], ["M9", 189.81, 115.20], ["M9", 195.21, 115.20],
+  ["M9", 200.61, 115.20]
+]

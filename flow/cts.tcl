@@ -1,0 +1,133 @@
+# Clock tree
+source flow/corners.tcl
+
+read_db [layout_file 5_place.odb]
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block [ord::get_db_block]
+
+# The macros' clock pins are taken off the clock while the tree is built
+# and hung on the register tree afterwards. Left on, they are balanced
+# apart from the registers that feed them and take their data.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend macro_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr half \
+  {*}$::env(CTS_TOOL_ARGS)
+report_cts -out_file [layout_file cts_tree.rpt]
+
+# Macros onto the register tree. A macro's clock pin takes 25 fF, as much
+# as a leaf of 40 registers, so each macro gets a clock buffer of its own.
+# The buffer hangs on the clock net of the gate that clocks the macro's
+# address register, so the macro sees its edge about a gate delay before
+# that register. This eases hold at the macro inputs and leaves the read
+# data more time.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock gate behind a register, through the buffers of the tree
+proc clock_gate_of {register} {
+  set inst [driver_of [[$register findITerm CLK] getNet]]
+  while {$inst ne {} && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq {} || ![string match ICG* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  return $inst
+}
+
+# The register behind a macro input, through buffers and inverters
+proc register_of {iterm} {
+  set inst [driver_of [$iterm getNet]]
+  while {$inst ne {} && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq {} || ![[$inst getMaster] isSequential]} {
+    return {}
+  }
+  return $inst
+}
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry pin root
+  set macro [$pin getInst]
+  set gate {}
+  foreach iterm [$macro getITerms] {
+    if {[string match addr_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set register [register_of $iterm]
+      if {$register ne {}} {
+        set gate [clock_gate_of $register]
+      }
+      break
+    }
+  }
+  if {$gate eq {}} {
+    error "No clock gate found behind the address of [$macro getName]"
+  }
+  set source [[$gate findITerm CLK] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Beside the gate, so that the buffer and not the tree drives the long
+  # wire to the macro's pin
+  lassign [centre [$gate getBBox]] gate_x gate_y
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  puts [format "Macro %s on clkbuf_macro_%d, beside %s, %.1f um from the pin" [$macro getName] $index \
+    [$gate getName] [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
+  incr index
+}
+
+# Timing with the built tree. The constraints are read again so that port
+# budgets count from the mean arrival of the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage cts_built
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+
+global_connect
+write_db [layout_file 6_cts.odb]

@@ -1,0 +1,52 @@
+# Routing
+source flow/corners.tcl
+
+read_db [layout_file 6_cts.odb]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(ROUTE_OVER_MACRO_LAYER) $::env(ROUTE_OVER_MACRO_ADJUSTMENT)
+
+# Global route
+global_route -congestion_report_file [layout_file route_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage repaired
+
+# Antennas. The kit's technology LEF states no antenna rules and the
+# library has no diode, so this check can only confirm that nothing is
+# found.
+set antennas [check_antennas -report_file [layout_file route_antenna_global.rpt]]
+if {$antennas > 0} {
+  error "$antennas antenna violations after global route"
+}
+
+# Detailed route
+detailed_route -output_drc [layout_file route_drc.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+set antennas [check_antennas -report_file [layout_file route_antenna.rpt]]
+if {$antennas > 0} {
+  error "$antennas antenna violations after detailed route"
+}
+
+global_connect
+write_db [layout_file 7_route.odb]
