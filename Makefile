@@ -243,26 +243,29 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 OWN_CHECKS := scripts/check_scan_shift.py scripts/check_reset_x.py scripts/check_clock_skew.py \
   scripts/check_slvt.py scripts/check_utilization.py
 CHECK_DIR := $(BUILD)/checks
+CHECK_COMMON := scripts/cells.py tools/simulate.sh tools/tools.mk
+SIGNOFF_FLAGS ?=
 
 signoff: views
 	rm -f $(SIGNOFF_OUT).failed
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
 	$(MAKE) --no-print-directory -k own_checks
 	test ! -e $(SIGNOFF_OUT).failed
 
 own_checks: $(foreach script,$(OWN_CHECKS),$(CHECK_DIR)/$(basename $(notdir $(script))).ok)
 
-$(CHECK_DIR)/check_scan_shift.ok: $(LAYOUT_DIR)/final.v scripts/check_scan_shift.py
+$(CHECK_DIR)/check_scan_shift.ok: $(LAYOUT_DIR)/final.v scripts/check_scan_shift.py scripts/check_scan_shift_tb.sv $(CHECK_COMMON)
 	mkdir -p $(@D)
 	python3 scripts/check_scan_shift.py --netlist $< --work $(CHECK_DIR)/scan_shift --threads $(THREADS)
 	touch $@
 
-$(CHECK_DIR)/check_reset_x.ok: $(LAYOUT_DIR)/final.v scripts/check_reset_x.py
+$(CHECK_DIR)/check_reset_x.ok: $(LAYOUT_DIR)/final.v scripts/check_reset_x.py scripts/check_reset_x_tb.sv $(CHECK_COMMON)
 	mkdir -p $(@D)
 	python3 scripts/check_reset_x.py --netlist $< --work $(CHECK_DIR)/reset_x --threads $(THREADS)
 	touch $@
 
-$(CHECK_DIR)/check_clock_skew.ok: $(LAYOUT_DIR)/8_finish.odb $(LAYOUT_DIR)/final_SS.spef scripts/check_clock_skew.py
+$(CHECK_DIR)/check_clock_skew.ok: $(LAYOUT_DIR)/8_finish.odb $(LAYOUT_DIR)/final_SS.spef scripts/check_clock_skew.py \
+  scripts/check_clock_skew.tcl $(CHECK_COMMON)
 	mkdir -p $(@D)
 	python3 scripts/check_clock_skew.py --db $< --spef $(LAYOUT_DIR)/final_SS.spef \
 	  --work $(CHECK_DIR)/clock_skew --threads $(THREADS)

@@ -42,14 +42,14 @@ export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG* S
 export PLACE_SITE       = asap7sc7p5t
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
 
-# Floorplan: the outline is computed from the netlist until DIE_AREA
-# and CORE_AREA are set, at RTL freeze
+# Floorplan. The outline was computed from the netlist of the RTL freeze
+# (53% of the core, 3:2) and is fixed from then on.
 export CORE_UTILIZATION = 53
 export DIE_ASPECT       = 1.5
 export CORE_MARGIN      = 2.16
 export OUTLINE_GRID     = 2.16
-export DIE_AREA        ?=
-export CORE_AREA       ?=
+export DIE_AREA        ?= 0 0 207.360 138.240
+export CORE_AREA       ?= 2.16 2.16 205.200 136.080
 
 # Macros: three face-to-face pairs along the north edge
 export MACRO_HALO       = 1.08
