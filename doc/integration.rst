@@ -149,14 +149,25 @@ tester controls the resets directly, and it holds ``rst_core_n`` and
 ``rst_meas_n`` high during shift. In shift both clocks run at 100 MHz, and
 shift timing is closed at that rate.
 
-Not signed off
---------------
+Known limits
+------------
 
-.. note::
+The block signed off at commit b45c681 (run r06): the whole sign-off run gave
+SIGNOFF PASS and the project's own checks passed. The views come from
+``make views``. What the chip team should know:
 
-   The block is not signed off yet. This section lists what is still open and
-   is kept current until the block signs off.
-
-   * The layout is not finished, so no view can be handed off yet.
-   * The outline is not frozen. It follows from the first synthesis at RTL
-     freeze.
+* Every timing and power figure that involves the six SRAM macros rests on
+  their typical-only views, with a 10% derate. They are estimates until
+  characterized views exist.
+* The static drop (2.66% worst rail) was computed with feed points of an
+  assumed bump plan: 16 um pads about 52 um apart on each rail, on the M9
+  straps. A chip plan with sparser bumps must be checked again.
+* Hold at FF has 5.1 ps of margin, after about 4,100 hold buffers, most on
+  the macros' inputs. Flat timing at the chip level can lose a few ps of
+  this.
+* The kit has no antenna rules, so antennas were not judged.
+* Six mutants of the RTL survive the testbench. Each was traced and none can
+  change a port while it is judged: three only change registers that a reset
+  of the specified length clears anyway or outputs while no beat is valid,
+  two make registers load again values that are equal or never used, and one
+  changes a bit that a signed compare with zero never reads.

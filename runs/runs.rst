@@ -3,9 +3,12 @@ Runs
 
 One row per run that decided something. WNS and TNS are setup figures at SS
 (0.63 V, 100 C) with 5% derate and 27 ps uncertainty, in ps. Before the clock
-tree the clocks are ideal and hold is not judged. Overflow before global
-routing is the placer's density overflow. Area is the standard-cell area
-inside the core, macros excluded.
+tree the clocks are ideal and hold is not judged; after it, hold is the worst
+of SS, TT and FF. Overflow before global routing is the placer's density
+overflow, after it the global router's. DRC is the sign-off router check.
+Area is the standard-cell area inside the core, macros excluded. Runs r04 to
+r06 are whole sign-off runs on extracted parasitics; r04 ran on back-end
+scripts that were committed later, in 66190bc.
 
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
 Run  Commit  Stage reached    WNS    TNS    Hold  Overflow DRC   Area um2  Decided
@@ -16,4 +19,10 @@ r02  a88383d placement        -17.9  -17.9  n/a   0.181    n/a   10,560    80 ps
                                                                             reset pin reaches registers in func mode
 r03  3952d75 placement        +14.8  0      n/a   0.183    n/a   10,546    reset bypass as one AO22 cell; placed
                                                                             timing met at SS
+r04  b431a9a sign-off, FAIL   +39.1  0      +5.7  0        0     11,109    static drop 3.36% and M6 width errors
+                                                                            at the macro grid
+r05  66190bc sign-off, FAIL   +31.5  0      +5.1  0        0     11,149    grid repaired; only the record row
+                                                                            missing
+r06  b45c681 sign-off, PASS   +31.5  0      +5.1  0        0     11,149    SIGNOFF PASS with the record written,
+                                                                            own checks pass
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
