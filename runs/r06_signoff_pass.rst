@@ -47,4 +47,7 @@ What rests on estimates: every path and the power of the six macros use the
 fakeram typical-only views with a 10% derate, and the static drop uses an
 assumed bump plan. The kit has no antenna rules, so the antenna check has
 nothing to judge. The run had ``--record`` and so did not compare its figures
-with a record; later runs compare with ``runs/signoff.csv``.
+with a record. Run r07, a plain ``make signoff`` on commit c2a1354 (the same
+design, with these records added), compared them: ``PASS record 17 of 17
+items passed`` and ``SIGNOFF PASS srstx: 29 passed``, with every figure equal
+to r06. The own checks' inputs were unchanged, so make did not run them again.

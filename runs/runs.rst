@@ -25,4 +25,6 @@ r05  66190bc sign-off, FAIL   +31.5  0      +5.1  0        0     11,149    grid 
                                                                             missing
 r06  b45c681 sign-off, PASS   +31.5  0      +5.1  0        0     11,149    SIGNOFF PASS with the record written,
                                                                             own checks pass
+r07  c2a1354 sign-off, PASS   +31.5  0      +5.1  0        0     11,149    SIGNOFF PASS with the record compared
+                                                                            (29 checks pass)
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
