@@ -81,3 +81,9 @@ max = 204
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 36
+
+# Outline fixed at RTL freeze: 3:2 rectangle at 53% starting utilization (207.36 x 138.24 um)
+[[goal]]
+figure = "die_area_um2"
+min = 28665.0
+max = 28666.0
