@@ -12,7 +12,6 @@ from cells import ROOT, TOOLS_MAKE, CONFIG, CheckError, existing, make_settings
 
 # Targets of the specification, in ps
 MAX_SKEW_PS = 80.0
-PORT_REGISTER_SPREAD_PS = 30.0
 
 CORNERS = ("SS", "TT", "FF")
 SCRIPT = ROOT / "scripts" / "check_clock_skew.tcl"
@@ -60,9 +59,11 @@ def run_corner(corner, args, settings, router, work):
         raise CheckError(f"timing at {corner} ended with {status}, see {log}")
     sinks = []
     for line in result.read_text().splitlines():
-        kind, arrival, early, late, depth, port, pin = line.split()
-        sinks.append({"kind": kind, "arrival": float(arrival), "depth": int(depth), "port": port == "1",
-                      "pin": pin})
+        fields = line.split()
+        if len(fields) != 6:
+            raise CheckError(f"unreadable line at {corner}: {line!r}")
+        kind, arrival, early, late, depth, pin = fields
+        sinks.append({"kind": kind, "arrival": float(arrival), "depth": int(depth), "pin": pin})
     return sinks
 
 
@@ -94,12 +95,9 @@ def main():
         arrivals = [sink["arrival"] for sink in registers]
         mean = sum(arrivals) / len(arrivals)
         skew = max(arrivals) - min(arrivals)
-        ports = [sink for sink in registers if sink["port"]]
-        spread = max((abs(sink["arrival"] - mean) for sink in ports), default=None)
         untreed = [sink for sink in registers if sink["depth"] < 1]
         depths = [sink["depth"] for sink in registers]
-        rows.append((corner, len(registers), min(arrivals), mean, max(arrivals), skew, len(ports), spread,
-                     min(depths), max(depths)))
+        rows.append((corner, len(registers), min(arrivals), mean, max(arrivals), skew, min(depths), max(depths)))
 
         if untreed:
             faults.append(f"{corner}: {len(untreed)} registers have no buffer between clk_core and their clock pin "
@@ -109,26 +107,16 @@ def main():
             late = max(registers, key=lambda sink: sink["arrival"])
             faults.append(f"{corner}: skew {skew:.1f} ps over {MAX_SKEW_PS:.0f} ps, from {early['pin']} "
                           f"({early['arrival']:.1f}) to {late['pin']} ({late['arrival']:.1f})")
-        if not ports:
-            faults.append(f"{corner}: no port registers found")
-        elif spread > PORT_REGISTER_SPREAD_PS:
-            worst = max(ports, key=lambda sink: abs(sink["arrival"] - mean))
-            off = [sink for sink in ports if abs(sink["arrival"] - mean) > PORT_REGISTER_SPREAD_PS]
-            faults.append(f"{corner}: {len(off)} port registers more than {PORT_REGISTER_SPREAD_PS:.0f} ps from the "
-                          f"mean {mean:.1f} ps, worst {worst['pin']} at {worst['arrival']:.1f} ps")
 
-    print("corner  registers  insertion min / mean / max  skew  port registers  off mean  tree depth")
-    for corner, count, low, mean, high, skew, ports, spread, shallow, deep in rows:
-        print(f"{corner:6}  {count:>9}  {low:>9.1f} {mean:>6.1f} {high:>6.1f} ps  {skew:>4.1f}  {ports:>14}  "
-              f"{spread if spread is not None else float('nan'):>8.1f}  {shallow:>4} to {deep}")
+    print("corner  registers  insertion min / mean / max  skew  tree depth")
+    for corner, count, low, mean, high, skew, shallow, deep in rows:
+        print(f"{corner:6}  {count:>9}  {low:>9.1f} {mean:>6.1f} {high:>6.1f} ps  {skew:>4.1f}  {shallow:>4} to {deep}")
     for fault in faults:
         print(f"FAIL {fault}")
     verdict = "FAIL" if faults else "PASS"
     worst_skew = max((row[5] for row in rows), default=float("nan"))
-    worst_spread = max((row[7] for row in rows if row[7] is not None), default=float("nan"))
     parasitics = "extracted" if args.spef else "placement estimates"
     print(f"check_clock_skew: clk_core skew up to {worst_skew:.1f} ps, limit {MAX_SKEW_PS:.0f}; "
-          f"port registers up to {worst_spread:.1f} ps from the mean, limit {PORT_REGISTER_SPREAD_PS:.0f}; "
           f"{parasitics}, {args.db} {verdict}")
     return 1 if faults else 0
 

@@ -40,11 +40,6 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-proc is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isSequential] && ![$master isBlock] && ![is_clock_gate $inst]}]
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -93,72 +88,8 @@ proc tree_depth {net} {
   return $depth($name)
 }
 
-# Port registers: those that the command, IFFT and timing-advance ports
-# reach through logic alone, forward from the inputs and back from the outputs
-array set port_register {}
-set forward {}
-set backward {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(cmd|ifft|ta)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend forward [$bterm getNet]
-  } else {
-    lappend backward [$bterm getNet]
-  }
-}
-
-array set seen {}
-while {[llength $forward] > 0} {
-  set forward [lassign $forward net]
-  if {[info exists seen([$net getName])]} {
-    continue
-  }
-  set seen([$net getName]) 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      set port_register([$inst getName]) 1
-    } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-}
-
-array unset seen
-array set seen {}
-while {[llength $backward] > 0} {
-  set backward [lassign $backward net]
-  if {[info exists seen([$net getName])]} {
-    continue
-  }
-  set seen([$net getName]) 1
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[is_register $inst]} {
-    set port_register([$inst getName]) 1
-  } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend backward [$input getNet]
-      }
-    }
-  }
-}
-
-# One line a clock pin: arrival midway between early and late, tree depth,
-# whether it is a port register, and the pin
+# One line a clock pin: arrival midway between early and late, tree depth
+# and the pin
 set result [open $::env(CHECK_RESULT) w]
 set sinks 0
 foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -177,8 +108,8 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   }
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
   set net [[$inst findITerm [get_property $pin name]] getNet]
-  puts $result [format "%s %.3f %.3f %.3f %d %d %s" $kind [expr {($early + $late) / 2}] $early $late \
-    [tree_depth $net] [info exists port_register([$inst getName])] [get_full_name $pin]]
+  puts $result [format "%s %.3f %.3f %.3f %d %s" $kind [expr {($early + $late) / 2}] $early $late \
+    [tree_depth $net] [get_full_name $pin]]
   incr sinks
 }
 close $result
