@@ -36,6 +36,16 @@ endef
 
 LAYOUT_TOOL = laypnr -exit -no_splash -threads $(THREADS)
 
+# The router opens every file that it writes with a line naming itself. A
+# view written by a stage, $(1), gets the line $(2) in its place, and fails
+# if the router's line is missing or a tool is named anywhere else in it.
+define replace_header
+head -1 $(1) | grep -q -E '^(#|/\*) generated-by: laypnr '
+{ echo '$(2)'; tail -n +2 $(1); } > $(1).new
+mv $(1).new $(1)
+! grep -n -i $(foreach tool,$(TOOLS),-e $(tool)) $(1)
+endef
+
 # Bounds of the clock tree builder, in the router's own options. Without a
 # skew bound it spends skew on timing.
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
