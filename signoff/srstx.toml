@@ -98,3 +98,24 @@ sources.VSS = [
   ["M9", 141.21, 115.20], ["M9", 146.61, 115.20], ["M9", 189.81, 115.20], ["M9", 195.21, 115.20],
   ["M9", 200.61, 115.20]
 ]
+
+# Hand-off views in the release, against the ones that make views just built
+[[rebuilt]]
+committed = "views/srstx.lef"
+built = "$build/views/srstx.lef"
+
+[[rebuilt]]
+committed = "views/srstx_SS.lib"
+built = "$build/views/srstx_SS.lib"
+
+[[rebuilt]]
+committed = "views/srstx_FF.lib"
+built = "$build/views/srstx_FF.lib"
+
+[[rebuilt]]
+committed = "views/srstx_func.sdc"
+built = "$build/views/srstx_func.sdc"
+
+[[rebuilt]]
+committed = "views/srstx_shift.sdc"
+built = "$build/views/srstx_shift.sdc"
