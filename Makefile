@@ -314,6 +314,26 @@ $(CHECK_DIR)/check_utilization.ok: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def scri
 	python3 scripts/check_utilization.py --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/final.def
 	touch $@
 
+# Timing reports of a signed-off build: worst slack by clock and interface
+# and the worst paths, quoted from sign-off's timing output, and where the
+# hold buffers sit with the hold checks of chosen pins read again at FF
+REPORT_DIR := $(BUILD)/reports
+.PHONY: reports
+
+reports: $(REPORT_DIR)/timing_figures.rst $(REPORT_DIR)/hold_buffers.rst
+
+$(REPORT_DIR)/timing_figures.rst: $(SIGNOFF_OUT)/report.json scripts/timing_figures.py
+	mkdir -p $(@D)
+	python3 scripts/timing_figures.py --signoff-dir $(SIGNOFF_OUT) --paths > $@.new
+	mv $@.new $@
+
+$(REPORT_DIR)/hold_buffers.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_FF.spef \
+  scripts/hold_buffers.py scripts/hold_buffers.tcl scripts/timing_figures.py flow/corners.tcl
+	mkdir -p $(@D)
+	python3 scripts/hold_buffers.py --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_OUT) --checks \
+	  --work $(REPORT_DIR)/hold_buffers --threads $(THREADS) > $@.new
+	mv $@.new $@
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/model $(BUILD)/signoff/bench* $(BUILD)/signoff/early* \
 	  $(VIEW_DIR) $(CHECK_DIR) $(SIGNOFF_OUT)

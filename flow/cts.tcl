@@ -33,9 +33,9 @@ report_cts -out_file [layout_file cts_tree.rpt]
 # Macros onto the register tree. A macro's clock pin takes 25 fF, as much
 # as a leaf of 40 registers, so each macro gets a clock buffer of its own.
 # The buffer hangs on the clock net of the gate that clocks the macro's
-# address register, so the macro sees its edge about a gate delay before
-# that register. This eases hold at the macro inputs and leaves the read
-# data more time.
+# address register, so the macro and that register see nearly the same
+# edge. On the routed layout the macro's edge came 6.5 ps before to 15 ps
+# after its register's (run r06).
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
