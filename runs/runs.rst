@@ -7,8 +7,9 @@ tree the clocks are ideal and hold is not judged; after it, hold is the worst
 of SS, TT and FF. Overflow before global routing is the placer's density
 overflow, after it the global router's. DRC is the sign-off router check.
 Area is the standard-cell area inside the core, macros excluded. Runs r04 to
-r06 are whole sign-off runs on extracted parasitics; r04 ran on back-end
-scripts that were committed later, in 66190bc.
+r10 are whole sign-off runs on extracted parasitics; r04 ran on back-end
+scripts that were committed later, in 66190bc. Runs r08 to r10 each rebuilt
+the layout of r06 from an empty build folder, byte for byte.
 
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
 Run  Commit  Stage reached    WNS    TNS    Hold  Overflow DRC   Area um2  Decided
@@ -27,4 +28,10 @@ r06  b45c681 sign-off, PASS   +31.5  0      +5.1  0        0     11,149    SIGNO
                                                                             own checks pass
 r07  c2a1354 sign-off, PASS   +31.5  0      +5.1  0        0     11,149    SIGNOFF PASS with the record compared
                                                                             (29 checks pass)
+r08  f80a8cd sign-off, PASS   +31.5  0      +5.1  0        0     11,149    release bars add nothing that fails;
+                                                                            outline goal of the limits met
+r09  88c30ab sign-off, PASS   +31.5  0      +5.1  0        0     11,149    release 1.0: release bars, committed
+                                                                            views rebuilt equal (30 checks pass)
+r10  88c30ab sign-off, PASS   +31.5  0      +5.1  0        0     11,149    plain run of release 1.0, record
+                                                                            compared
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
