@@ -31,7 +31,7 @@ TIMING_LIBS := $(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)) $(DRIVER_LIB_FILES)
 
 all: ci
 
-ci: tools model bench synth place layout_check equiv early floorplan_check
+ci: tools model bench synth place layout_check equiv early floorplan_check read_views
 
 # Tools and PDK that the machine provides
 tools:

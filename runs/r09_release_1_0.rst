@@ -55,6 +55,30 @@ added no check that failed, here or in the rehearsal run r08. The check
 ones that ``make views`` had just built in this run (LEF, Liberty at SS and
 FF, SDC of both modes).
 
+Views read back
+---------------
+
+``make read_views`` loaded the committed views of this commit (which the
+``rebuilt`` check found equal to the ones this run built) around a wrapper of
+the block, as the chip will read them. An excerpt of its report::
+
+  block srstx, 207.36 x 138.24 um, 713 signal pins, same in the LEF, srstx_SS.lib and srstx_FF.lib
+  pin order: every edge of the LEF follows srstx.pins west to east
+  VDD  power  on M9, 38 shapes, x from 2.71 to 202.51 um, up to 133.94 um long
+  VSS  ground on M9, 37 shapes, x from 5.41 to 199.81 um, up to 134.00 um long
+  Router access: every pin reached, block at (19.2, 19.2) um
+  port           clock    corner      setup       hold     cap_fF
+  cmd_data[0]    clk_core SS          -78.1      157.6      0.776
+  cmd_data[0]    clk_core FF          -63.8      112.2      0.852
+  port           clock    corner clk_to_out_min clk_to_out_max
+  ifft_data[0]   clk_core SS              337.8          355.5
+  ifft_data[0]   clk_core FF              201.9          209.6
+  read_views: passed
+
+The arcs count from the clock at the block's pin and include the block's
+clock tree, so an input's setup can be negative and its hold positive. The
+integration notes, section Views, say how the chip should read them.
+
 Slack by clock and interface
 ----------------------------
 
