@@ -46,6 +46,11 @@ mv $(1).new $(1)
 ! grep -n -i $(foreach tool,$(TOOLS),-e $(tool)) $(1)
 endef
 
+# Hold repair pads only the ends that miss its margin. By default the
+# router also keeps slack in hand at ends that meet it, which made four
+# times the hold buffers on one placement.
+export HOLD_TOOL_ARGS = -hold_missed_only
+
 # Bounds of the clock tree builder, in the router's own options. Without a
 # skew bound it spends skew on timing.
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
