@@ -100,19 +100,42 @@ export PLACE_SEED       = 1
 # Clock tree. Clock wires are estimated on M5, where the trunks are routed,
 # and not with the platform's clock value, which is near M1's.
 export CTS_WIRE_LAYER   = M5
+# The first tree (24 sinks within 20 um) had 1,028 leaves of 10.6 registers
+# on average, a third of them with 8 or fewer, and 92 BUFx24 at the tops of
+# its gated branches. Leaves of up to 20 sinks within 30 um, and BUFx16f at
+# the branch tops, take fewer buffers and less clock power. That tree
+# arrives earlier, and one BUFx6f ahead of the root of clk_core gives the
+# time back.
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
+export CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # Skew and slew aims in ps. The skew aim is well inside the 80 ps target
 # because routing and the 5% derate add to it.
 export CTS_MAX_SKEW     = 30
 export CTS_MAX_SLEW     = 55
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+
+# Cells between each clock port and its root buffer, as clock and a comma
+# list of cells
+export CTS_ROOT_DELAY   = clk_core BUFx6f_ASAP7_75t_L
 
 # Repair margins in ps, after the tree and on global routes
-export SETUP_MARGIN     = 10
+export SETUP_MARGIN     = 15
 export HOLD_MARGIN      = 5
+
+# Hold is repaired with the kit's delay cells in LVT, which give the most
+# delay for their area and leakage. They are barred from every other repair.
+export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Hold margins in ps of the repair on extracted parasitics after routing.
+# Sign-off read hold up to 3.3 ps below this extraction at registers and
+# 5.9 ps below it at the macros (trial K2 of run r11), and the macros' inputs
+# are held to +10 ps, so their clock pins take 7.5 ps more than the
+# constraints' 8 ps of hold uncertainty in the repairs.
+export ECO_HOLD_MARGIN  = 8.5
+export MACRO_HOLD_UNCERTAINTY = 15.5
 
 # Routing. Clock nets stay on M4 and above, away from the crowded M2 and M3.
 # Over the macros M6 is the only horizontal layer left to signals, and the

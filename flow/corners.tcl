@@ -42,3 +42,38 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [layout_file ${stage}_electrical.rpt]
   report_design_area
 }
+
+# Hold slack of every endpoint under a limit at one corner, a line each,
+# for comparison with sign-off's
+proc write_hold_slacks {corner limit file} {
+  set out [open $file w]
+  puts $out "endpoint\tslack_ps"
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    puts $out [format "%s\t%.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $out
+}
+
+# Clock pins of the macros, whose inputs are repaired for hold further than
+# elsewhere by a larger hold uncertainty there, between the repair's calls
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  return $pins
+}
+
+# Detailed route of a stage, which must leave no antenna violation
+proc detailed_route_checked {stage} {
+  detailed_route -output_drc [layout_file ${stage}_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set antennas [check_antennas -report_file [layout_file ${stage}_antenna.rpt]]
+  if {$antennas > 0} {
+    error "$antennas antenna violations after detailed route, stage $stage"
+  }
+}

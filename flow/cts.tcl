@@ -30,13 +30,45 @@ clock_tree_synthesis \
   {*}$::env(CTS_TOOL_ARGS)
 report_cts -out_file [layout_file cts_tree.rpt]
 
+# Branch tops. The builder puts its root cell at the top of every gated
+# branch too, where it drives a few buffers, so those take a smaller cell.
+# That costs every register about the same few ps and keeps the skew.
+set block [ord::get_db_block]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_ROOT_BUFFER) || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  if {[llength [[[$inst findITerm A] getNet] getBTerms]] == 0} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+    incr resized
+  }
+}
+puts "$resized branch tops resized to $::env(CTS_BRANCH_BUFFER)"
+
+# Root delay. The tree reaches the registers earlier than the one that the
+# chip was balanced to, so the difference is put back between the clock
+# port and the root buffer, where it moves every register alike.
+foreach {clock cells} $::env(CTS_ROOT_DELAY) {
+  set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set location [lmap value [$root getLocation] {expr {$value / $dbu}}]
+  set index 0
+  foreach cell [split $cells ,] {
+    set buffer [insert_buffer -net [get_nets $clock] -buffer_cell $cell -buffer_name ${clock}_root_delay_$index \
+      -net_name ${clock}_root_delay_$index -location $location]
+    set_dont_touch $buffer
+    incr index
+  }
+}
+
 # Macros onto the register tree. A macro's clock pin takes 25 fF, as much
 # as a leaf of 40 registers, so each macro gets a clock buffer of its own.
 # The buffer hangs on the clock net of the gate that clocks the macro's
 # address register, so the macro and that register see nearly the same
 # edge. On the routed layout the macro's edge came 6.5 ps before to 15 ps
 # after its register's (run r06).
-proc driver_of {net} {
+proc driving_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
@@ -45,15 +77,15 @@ proc driver_of {net} {
   return {}
 }
 
-proc centre {box} {
+proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # The clock gate behind a register, through the buffers of the tree
 proc clock_gate_of {register} {
-  set inst [driver_of [[$register findITerm CLK] getNet]]
+  set inst [driving_inst [[$register findITerm CLK] getNet]]
   while {$inst ne {} && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    set inst [driver_of [[$inst findITerm A] getNet]]
+    set inst [driving_inst [[$inst findITerm A] getNet]]
   }
   if {$inst eq {} || ![string match ICG* [[$inst getMaster] getName]]} {
     return {}
@@ -63,9 +95,9 @@ proc clock_gate_of {register} {
 
 # The register behind a macro input, through buffers and inverters
 proc register_of {iterm} {
-  set inst [driver_of [$iterm getNet]]
+  set inst [driving_inst [$iterm getNet]]
   while {$inst ne {} && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-    set inst [driver_of [[$inst findITerm A] getNet]]
+    set inst [driving_inst [[$inst findITerm A] getNet]]
   }
   if {$inst eq {} || ![[$inst getMaster] isSequential]} {
     return {}
@@ -104,10 +136,10 @@ foreach entry $macro_clocks {
 
   # Beside the gate, so that the buffer and not the tree drives the long
   # wire to the macro's pin
-  lassign [centre [$gate getBBox]] gate_x gate_y
+  lassign [box_centre [$gate getBBox]] gate_x gate_y
   $buffer setLocation $gate_x $gate_y
   $buffer setPlacementStatus PLACED
-  lassign [centre [$pin getBBox]] pin_x pin_y
+  lassign [box_centre [$pin getBBox]] pin_x pin_y
   puts [format "Macro %s on clkbuf_macro_%d, beside %s, %.1f um from the pin" [$macro getName] $index \
     [$gate getName] [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
   incr index
@@ -118,11 +150,13 @@ foreach entry $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+source flow/scan_order.tcl
+estimate_parasitics -placement
 report_stage cts_built
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,7 @@
 # Finishing
 source flow/corners.tcl
 
-read_db [layout_file 7_route.odb]
+read_db [layout_file 8_eco.odb]
 
 # Fill. Only the plain fillers are used: the decap cells carry M1
 # obstructions that the router has not seen.
@@ -30,6 +30,6 @@ foreach net {VDD VSS} {
 
 # Final database, layout and netlist. The netlist leaves out the fillers
 # and taps, which have no logic.
-write_db [layout_file 8_finish.odb]
+write_db [layout_file 9_finish.odb]
 write_def [layout_file final.def]
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [layout_file final.v]

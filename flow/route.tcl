@@ -22,13 +22,18 @@ report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [macro_clock_pins]
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_TOOL_ARGS)
+set_dont_use $::env(HOLD_CELLS)
+unset_clock_uncertainty -hold [macro_clock_pins]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage repaired
+write_hold_slacks FF 30 [layout_file repaired_hold_FF.tsv]
 
 # Antennas. The kit's technology LEF states no antenna rules and the
 # library has no diode, so this check can only confirm that nothing is
@@ -39,14 +44,7 @@ if {$antennas > 0} {
 }
 
 # Detailed route
-detailed_route -output_drc [layout_file route_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-
-set antennas [check_antennas -report_file [layout_file route_antenna.rpt]]
-if {$antennas > 0} {
-  error "$antennas antenna violations after detailed route"
-}
+detailed_route_checked route
 
 global_connect
 write_db [layout_file 7_route.odb]

@@ -11,128 +11,11 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source flow/scan_common.tcl
 
-proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
+set flops [scan_flops]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Clock domain of a clock pin: the port found back through clock gates,
-# buffers and inverters
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
-      set net [[[$driver getInst] findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  error "No clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-set flops {}
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    lappend flops $inst
-    set domain($inst) [clock_port [$inst findITerm CLK]]
-  }
-}
-
-# Crossing endpoints: flops whose D is reached through logic from a flop of
-# the other clock, or from a reset pin through buffers and inverters alone.
-# The first stage of every synchronizer is one. No chain may end on it,
-# because its output, which can be metastable, would then reach scan_out.
-array set crossing {}
-proc propagate {clock nets} {
-  global domain crossing
-  array set seen {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {[info exists seen($net)]} {
-      continue
-    }
-    set seen($net) 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_scan_flop $inst]} {
-        if {[[$iterm getMTerm] getName] eq "D" && $domain($inst) ne $clock} {
-          set crossing($inst) 1
-        }
-      } elseif {![$master isBlock] && ![$master isSequential]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-}
-
-foreach clock {clk_core clk_meas} {
-  set sources {}
-  foreach flop $flops {
-    if {$domain($flop) eq $clock && [[$flop findITerm QN] getNet] ne "NULL"} {
-      lappend sources [[$flop findITerm QN] getNet]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [clock_port [$inst findITerm clk]] eq $clock} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend sources [$iterm getNet]
-        }
-      }
-    }
-  }
-  propagate $clock $sources
-}
-
-foreach port $::env(SCAN_ASYNC_PORTS) {
-  set nets [list [[$block findBTerm $port] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-        set crossing($inst) 1
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-}
-puts "[llength $flops] scan flops, [array size crossing] of them crossing endpoints"
+find_crossings $flops
 
 # Chains. The core flops are cut into equal column strips by x, one chain
 # each. A chain runs down the west half of its strip and back up the east
@@ -174,45 +57,7 @@ if {[llength $chains] != $core_chains + $::env(SCAN_CHAINS_MEAS)} {
   error "Expected [expr {$core_chains + $::env(SCAN_CHAINS_MEAS)}] chains"
 }
 
-# Flops with a synchronous reset: the gate that drives D reads a copy of a
-# synchronized reset, found from the reset synchronizers' bypass cells
-# through buffers and inverters.
-array set reset_net {}
-set nets {}
-foreach inst [$block getInsts] {
-  if {[string match *reset_sync*u_bypass [$inst getName]]} {
-    lappend nets [[$inst findITerm Y] getNet]
-  }
-}
-if {[llength $nets] != 2} {
-  error "Expected the bypass cells of two reset synchronizers, found [llength $nets]"
-}
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  if {[info exists reset_net($net)]} {
-    continue
-  }
-  set reset_net($net) 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-array set has_reset {}
-foreach flop $flops {
-  set driver [driver_of [[$flop findITerm D] getNet]]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [info exists reset_net([$iterm getNet])]} {
-      set has_reset($flop) 1
-    }
-  }
-}
-puts "[array size has_reset] scan flops with a synchronous reset"
+find_resets $flops
 
 # End each chain on a flop with a reset, so that scan_out is known after a
 # reset in functional mode, and never on a crossing endpoint, whose output
@@ -220,8 +65,7 @@ puts "[array size has_reset] scan flops with a synchronous reset"
 set ordered {}
 foreach chain $chains {
   set position [expr {[llength $chain] - 1}]
-  while {$position >= 0 && ([info exists crossing([lindex $chain $position])]
-         || ![info exists has_reset([lindex $chain $position])])} {
+  while {$position >= 0 && ![may_end_chain [lindex $chain $position]]} {
     incr position -1
   }
   if {$position < 0} {
@@ -243,29 +87,6 @@ proc port_net {bterm} {
     $bterm connect $net
   }
   return $net
-}
-
-# Take out a net that drives nothing, with the ties and buffers behind it
-proc remove_unloaded {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  set driver [driver_of $net]
-  odb::dbNet_destroy $net
-  if {$driver ne "NULL" && [regexp {^(TIE|BUF)} [[[$driver getInst] getMaster] getName]]} {
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $inst
-    if {$input_net ne "NULL"} {
-      remove_unloaded $input_net
-    }
-  }
 }
 
 set index 0

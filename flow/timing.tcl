@@ -1,7 +1,7 @@
 # Timing of the final layout on extracted parasitics, one corner a session
 source flow/corners.tcl
 
-read_db [layout_file 8_finish.odb]
+read_db [layout_file 9_finish.odb]
 
 set corner $::env(TIMING_CORNER)
 extract_parasitics -ext_model_file $::env(RCX_RULES)

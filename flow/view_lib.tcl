@@ -2,7 +2,7 @@
 source flow/corners.tcl
 
 set corner $::env(TIMING_CORNER)
-read_db [layout_file 8_finish.odb]
+read_db [layout_file 9_finish.odb]
 read_spef [layout_file final_$corner.spef]
 
 # The constraints come without the port driver, which the model would

@@ -2,7 +2,7 @@
 set ::env(TIMING_CORNER) SS
 source flow/corners.tcl
 
-read_db [layout_file 8_finish.odb]
+read_db [layout_file 9_finish.odb]
 read_spef [layout_file final_SS.spef]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODE_SDC)

@@ -1,7 +1,7 @@
 # Hold checks of chosen pins on the final srstx layout at one corner, for hold_buffers.py
 source flow/corners.tcl
 
-# The final DEF and not 8_finish.odb, whose schema is newer than the open
+# The final DEF and not 9_finish.odb, whose schema is newer than the open
 # layout tool reads. finish.tcl writes both from the same database.
 read_def [layout_file final.def]
 read_spef [layout_file final_$::env(TIMING_CORNER).spef]
