@@ -119,3 +119,7 @@ built = "$build/views/srstx_func.sdc"
 [[rebuilt]]
 committed = "views/srstx_shift.sdc"
 built = "$build/views/srstx_shift.sdc"
+
+[[rebuilt]]
+committed = "views/srstx_scan.tsv"
+built = "$build/views/srstx_scan.tsv"

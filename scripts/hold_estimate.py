@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""The layout flow's hold slack at FF against sign-off's, by endpoint kind."""
+
+import argparse
+import math
+import statistics
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from cells import CheckError, existing, make_settings, read_liberty
+from hold_buffers import KINDS, Design
+from timing_figures import MODES, Facts, TimingError, table
+
+# Hold tables of the layout flow, with their column labels
+FLOW_TABLES = {"repaired_hold_FF.tsv": "Global routes", "eco_extracted_hold_FF.tsv": "Extracted"}
+FLOW_HEADER = "endpoint\tslack_ps"
+FLOW_LIMIT_PS = 30.0
+LOW_SLACK_PS = 10.0
+SAMPLES = 3
+
+
+def flow_slacks(path):
+    """Hold slack (ps) by endpoint of one of the flow's tables."""
+    lines = existing([path])[0].read_text().splitlines()
+    if not lines or lines[0] != FLOW_HEADER:
+        raise CheckError(f"{path} does not begin with the header endpoint<TAB>slack_ps")
+    slacks = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            slack = float(fields[1]) if len(fields) == 2 and fields[0] else math.nan
+        except ValueError:
+            slack = math.nan
+        if not math.isfinite(slack):
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+
+        # Sign-off writes flattened names without escapes
+        endpoint = fields[0].replace("\\", "")
+        slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+    return slacks
+
+
+def signoff_slacks(signoff_dir, mode):
+    """Hold slack (ps) and whether it is an output port, by endpoint, at FF in one mode."""
+    facts = Facts(signoff_dir / "timing" / mode / "FF" / "sta.tsv")
+    slacks = {}
+    for side, is_port, slack, endpoint, _ in facts.slacks:
+        if side == "min":
+            slack *= 1000
+            if endpoint not in slacks or slack < slacks[endpoint][0]:
+                slacks[endpoint] = (slack, is_port)
+    return slacks
+
+
+def classify(design, endpoint, is_port):
+    if is_port:
+        if endpoint not in design.outputs:
+            raise CheckError(f"sign-off's output port {endpoint} is not an output of the netlist")
+        return "output port"
+    instance, _, pin = endpoint.rpartition("/")
+    for name in (instance, "\\" + instance):
+        if name in design.netlist.instances:
+            if pin.split("[", 1)[0] not in design.netlist.instances[name][1]:
+                raise CheckError(f"the endpoint {endpoint} is not a connected pin of the netlist")
+            return design.kind((name, pin))
+    raise CheckError(f"the endpoint {endpoint} is not in the netlist")
+
+
+def ps(value):
+    return f"{value:+.1f}"
+
+
+def comparison(flow, signoff, kind_of):
+    """Flow minus sign-off by kind for each flow table, and the worst endpoints of each kind."""
+    gaps = {label: defaultdict(list) for label in flow}
+    for label, slacks in flow.items():
+        missing = sorted(endpoint for endpoint in slacks if endpoint not in signoff)
+        if missing:
+            raise CheckError(f"endpoints of the {label.lower()} table without a hold slack in sign-off's func "
+                             f"table: {len(missing)}, such as {missing[0]}")
+        if not slacks:
+            raise CheckError(f"the {label.lower()} table lists no endpoint, so there is nothing to compare")
+        for endpoint, slack in slacks.items():
+            gap = slack - signoff[endpoint][0]
+            gaps[label][kind_of[endpoint]].append(gap)
+            gaps[label]["all"].append(gap)
+
+    rows = []
+    for kind in KINDS + ["all"]:
+        if not any(gaps[label][kind] for label in flow):
+            continue
+        row = [kind]
+        for label in flow:
+            values = gaps[label][kind]
+            row += [len(values), ps(statistics.mean(values)), ps(max(values))] if values else [0, "", ""]
+        rows.append(row)
+    header = ["Kind"] + [f"{label} {column}" for label in flow for column in ("count", "mean", "largest")]
+
+    compared = defaultdict(set)
+    for slacks in flow.values():
+        for endpoint in slacks:
+            compared[kind_of[endpoint]].add(endpoint)
+    samples = []
+    for kind in KINDS:
+        for endpoint in sorted(compared[kind], key=lambda endpoint: signoff[endpoint][0])[:SAMPLES]:
+            samples.append([kind, endpoint]
+                           + [ps(flow[label][endpoint]) if endpoint in flow[label] else f"above +{FLOW_LIMIT_PS:.0f}"
+                              for label in flow]
+                           + [ps(signoff[endpoint][0])])
+    sample_header = ["Kind", "Endpoint"] + list(flow) + ["Sign-off"]
+    return table(header, rows), table(sample_header, samples)
+
+
+def low_slack(signoff, kind_of):
+    """Endpoints under the low-slack line and the worst slack, by mode and kind."""
+    rows = []
+    for kind in KINDS + ["all"]:
+        row = [kind]
+        for mode in MODES:
+            slacks = [slack for endpoint, (slack, _) in signoff[mode].items()
+                      if kind == "all" or kind_of[endpoint] == kind]
+            row += [sum(slack < LOW_SLACK_PS for slack in slacks), ps(min(slacks)) if slacks else ""]
+        if row[1:] != [0, ""] * len(MODES):
+            rows.append(row)
+    header = ["Kind"] + [f"{mode} {column}" for mode in MODES for column in (f"under +{LOW_SLACK_PS:.0f}", "worst")]
+    return table(header, rows)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout-dir", required=True, type=Path, help="BUILD/layout with final.v and the hold tables")
+    parser.add_argument("--signoff-dir", required=True, type=Path, help="BUILD/signoff/srstx")
+    args = parser.parse_args()
+
+    netlist, *tables = existing([args.layout_dir / "final.v"] + [args.layout_dir / name for name in FLOW_TABLES])
+    flow = {label: flow_slacks(path) for label, path in zip(FLOW_TABLES.values(), tables)}
+    signoff = {mode: signoff_slacks(args.signoff_dir, mode) for mode in MODES}
+
+    settings = make_settings(["SLOW_LIB_FILES", "DRIVER_LIB_FILES"])
+    cells = read_liberty(existing(settings["SLOW_LIB_FILES"].split() + settings["DRIVER_LIB_FILES"].split()))
+    design = Design(netlist, cells)
+    kind_of = {}
+    for slacks in signoff.values():
+        for endpoint, (_, is_port) in slacks.items():
+            if endpoint not in kind_of:
+                kind_of[endpoint] = classify(design, endpoint, is_port)
+
+    totals, samples = comparison(flow, signoff["func"], kind_of)
+    print(f".. Generated by scripts/hold_estimate.py from {args.layout_dir} and {args.signoff_dir}")
+    print()
+    print(f"Hold slack at FF of the endpoints that the layout flow puts under +{FLOW_LIMIT_PS:.0f} ps, as the flow "
+          "estimates it on global routes after hold repair and as it extracts it after detailed routing, "
+          "against sign-off in mode func. Flow minus sign-off (ps):")
+    print()
+    print(totals)
+    print()
+    print(f"Of the endpoints compared, the {SAMPLES} of each kind with the least slack by sign-off (ps):")
+    print()
+    print(samples)
+    print()
+    print(f"Hold endpoints at FF under +{LOW_SLACK_PS:.0f} ps by sign-off, and the worst slack (ps), by mode:")
+    print()
+    print(low_slack(signoff, kind_of))
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, TimingError) as error:
+        print(f"hold_estimate: {error}", file=sys.stderr)
+        sys.exit(1)
