@@ -102,13 +102,15 @@ export PLACE_SEED       = 1
 export CTS_WIRE_LAYER   = M5
 # The first tree (24 sinks within 20 um) had 1,028 leaves of 10.6 registers
 # on average, a third of them with 8 or fewer, and 92 BUFx24 at the tops of
-# its gated branches. Leaves of up to 20 sinks within 30 um, and BUFx16f at
-# the branch tops, take fewer buffers and less clock power. That tree
-# arrives earlier, and one BUFx6f ahead of the root of clk_core gives the
+# its gated branches. Leaves of up to 20 sinks within 30 um, and BUFx12f at
+# the branch tops, take fewer buffers and less clock power. The builder's
+# root cell is also its branch-top cell, and BUFx24 keeps clk_meas at two
+# levels, so the branch tops are resized after the tree is built. The tree
+# arrives earlier, and a BUFx16f root of clk_core behind a BUFx6f gives the
 # time back.
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
-export CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # Skew and slew aims in ps. The skew aim is well inside the 80 ps target
 # because routing and the 5% derate add to it.
@@ -117,9 +119,9 @@ export CTS_MAX_SLEW     = 55
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 
-# Cells between each clock port and its root buffer, as clock and a comma
-# list of cells
-export CTS_ROOT_DELAY   = clk_core BUFx6f_ASAP7_75t_L
+# Root buffer of a clock and the cells between its port and the root, as
+# clock and a comma list of cells
+export CTS_ROOT_DELAY   = clk_core BUFx16f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L
 
 # Repair margins in ps, after the tree and on global routes
 export SETUP_MARGIN     = 15
@@ -136,6 +138,10 @@ export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # constraints' 8 ps of hold uncertainty in the repairs.
 export ECO_HOLD_MARGIN  = 8.5
 export MACRO_HOLD_UNCERTAINTY = 15.5
+
+# Setup slack in ps at SS, on that extraction, that the return of SLVT cells
+# to LVT must leave. Sign-off read setup 5 to 6 ps better than it.
+export VT_RECOVERY_MARGIN = 25
 
 # Routing. Clock nets stay on M4 and above, away from the crowded M2 and M3.
 # Over the macros M6 is the only horizontal layer left to signals, and the

@@ -48,9 +48,12 @@ puts "$resized branch tops resized to $::env(CTS_BRANCH_BUFFER)"
 
 # Root delay. The tree reaches the registers earlier than the one that the
 # chip was balanced to, so the difference is put back between the clock
-# port and the root buffer, where it moves every register alike.
+# port and the root buffer, where it moves every register alike. The root
+# buffer's cell sets the last few ps.
 foreach {clock cells} $::env(CTS_ROOT_DELAY) {
   set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  $root swapMaster [[ord::get_db] findMaster [lindex [split $cells ,] 0]]
+  set cells [join [lrange [split $cells ,] 1 end] ,]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set location [lmap value [$root getLocation] {expr {$value / $dbu}}]
   set index 0
