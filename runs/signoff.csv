@@ -1,16 +1,16 @@
 name,figure,value
 srstx,bench_latency_cycles,32
 srstx,bench_symbol_cycles,204
-srstx,cell_area_um2,11148.8
+srstx,cell_area_um2,10779
 srstx,core_area_um2,27191.1
 srstx,die_area_um2,28665.4
 srstx,excepted_endpoints,216
 srstx,exceptions,16
-srstx,hold_slack_ns,0.005113
+srstx,hold_slack_ns,0.006283
 srstx,max_delays_ns,0.889
 srstx,period_ns,0.889
-srstx,power_mw,56.3572
-srstx,setup_slack_ns,0.031517
+srstx,power_mw,55.5731
+srstx,setup_slack_ns,0.027821
 srstx,synth_cells,69621
 srstx,timed_endpoints,48154
-srstx,wire_length_um,339997
+srstx,wire_length_um,351097
