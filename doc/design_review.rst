@@ -166,3 +166,66 @@ plan in the SRSTX specification.
      - LANES is 8 for the hardened block. The outline is sized from the
        synthesis at 8 lanes.
      - Run ``workload``: the figure ``symbol_cycles``, at most 204.
+
+Release 1.1
+-----------
+
+The plan for release 1.1, which keeps the netlist, outline, pins and clock
+arrival of 1.0 and changes only the back end, was read the same way before
+any layout run. P1 to P5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - P1
+     - high
+     - Hold repaired on estimates with their pessimism taken out leaves
+       endpoints under the +5 ps target at FF once the layout is extracted,
+       because the estimate and extraction part by a few ps either way.
+     - A last hold repair runs on the layout's own extraction after detailed
+       routing (``flow/eco.tcl``), to the target plus the largest gap seen
+       between that extraction and sign-off's, and only the nets it touches
+       are routed again.
+     - Runs r11 and r12: FF hold at sign-off, and the table of the flow's
+       estimate against sign-off's slack by endpoint kind.
+   * - P2
+     - high
+     - A shorter clock tree moves every edge of the block against a chip
+       whose tree was balanced to the 1.0 views, and every port budget counts
+       from the mean arrival.
+     - The mean arrival of both clocks is a target of the release, within
+       5 ps of 1.0's at SS, TT and FF. A tree with fewer levels is only taken
+       with its arrival restored ahead of the root.
+     - Run r12: sign-off's mean clock arrival per clock and corner.
+   * - P3
+     - medium
+     - A tree that spends the 80 ps skew allowance breaks the worst setup
+       path, which already loses 48.4 ps to the offset between its launch and
+       capture clocks.
+     - The skew aim stays at 30 ps and the clk_core skew target of the
+       release at 40 ps. The launch and capture offsets of the worst setup
+       paths are reported with each run.
+     - Run r12: own skew check, and the worst setup paths at SS.
+   * - P4
+     - high
+     - A new scan order makes the chip's test patterns of 1.0 wrong, and
+       nothing in the hand-off says so.
+     - The chain order, with the polarity of each hop, is a committed view
+       (``views/srstx_scan.tsv``) under sign-off's rebuilt check. The README
+       tells the chip team to generate the patterns again.
+     - Run r12: rebuilt check of the scan view, and the scan shift check
+       through all 16 chains.
+   * - P5
+     - medium
+     - Cutting levels below the clock gates moves each macro's clock edge
+       against the register that drives its address, and no check sees it.
+     - The macro clock offsets at FF are read for every run against 1.0's
+       range of -6.5 to +15 ps, and the macro clock buffers stay on the net
+       of the clock gate of each macro's address register.
+     - Run r12: macro clock offsets at FF.

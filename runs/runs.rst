@@ -7,9 +7,12 @@ tree the clocks are ideal and hold is not judged; after it, hold is the worst
 of SS, TT and FF. Overflow before global routing is the placer's density
 overflow, after it the global router's. DRC is the sign-off router check.
 Area is the standard-cell area inside the core, macros excluded. Runs r04 to
-r10 are whole sign-off runs on extracted parasitics; r04 ran on back-end
-scripts that were committed later, in 66190bc. Runs r08 to r10 each rebuilt
-the layout of r06 from an empty build folder, byte for byte.
+r10 and r12 to r14 are whole sign-off runs on extracted parasitics; r04 ran
+on back-end scripts that were committed later, in 66190bc. Runs r08 to r10
+each rebuilt the layout of r06 from an empty build folder, byte for byte, and
+r13 and r14 that of r12. Run r11 is a set of back-end trials on 1.0's
+placement, with sign-off's timing and power checks on some of them; its row
+gives the chosen trial.
 
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
 Run  Commit  Stage reached    WNS    TNS    Hold  Overflow DRC   Area um2  Decided
@@ -33,5 +36,14 @@ r08  f80a8cd sign-off, PASS   +31.5  0      +5.1  0        0     11,149    relea
 r09  88c30ab sign-off, PASS   +31.5  0      +5.1  0        0     11,149    release 1.0: release bars, committed
                                                                             views rebuilt equal (30 checks pass)
 r10  88c30ab sign-off, PASS   +31.5  0      +5.1  0        0     11,149    plain run of release 1.0, record
+                                                                            compared
+r11  working  trials, partial +27.8  0      +6.3  0        0     10,779    scan order by the clock tree, hold on
+     copies                                                                 extracted parasitics, smaller tree cells,
+                                                                            SLVT back to LVT
+r12  990e966 sign-off, PASS   +27.8  0      +6.3  0        0     10,779    release 1.1 record written (29 checks
+                                                                            pass)
+r13  9e086e1 sign-off, PASS   +27.8  0      +6.3  0        0     10,779    release 1.1: release bars, record
+                                                                            compared
+r14  9e086e1 sign-off, PASS   +27.8  0      +6.3  0        0     10,779    plain run of release 1.1, record
                                                                             compared
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
