@@ -33,6 +33,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
+# Scan capture at the shift rate on both clocks
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
 # Functional ports: IFFT buffer and IFFT ready bind everything not named below
 [[timing.port]]
 name = "*"
@@ -63,6 +71,16 @@ output_ns = [0.0, 0.815]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Capture ports, scan enable and resets among them
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+optional = true
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
