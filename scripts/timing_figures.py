@@ -7,21 +7,28 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk_core", "clk_meas")
 
-# Port prefixes of the interfaces, by mode. The reset pins are timed in
-# functional mode only, and scan_en and test_mode are held by case analysis
-# in both modes.
+# Port prefixes of the interfaces, by mode. In functional mode and shift,
+# scan_en and test_mode are held by case analysis, and shift holds the reset
+# pins too. Capture holds only test_mode and times the rest at the tester's
+# rate, scan_en and the reset pins against both clocks.
 INTERFACES = {
     "func": ("cmd_", "ifft_", "ta_", "meas_", "rst_"),
     "shift": ("scan_",),
+    "capture": ("scan_en", "rst_", "scan_in", "scan_out", "cmd_", "ifft_", "ta_", "meas_"),
 }
 
-# The constraints drop the hold checks from the reset pins, which are
-# asynchronous to both clocks.
-UNTIMED_HOLD = {"rst_"}
+# The functional constraints drop the hold checks from the reset pins, which
+# are asynchronous to both clocks there.
+UNTIMED_HOLD = {("func", "rst_")}
+
+# Modes in which a port may be the worst start or end of no endpoint: in
+# capture the test controls' paths take every input's endpoints. The table
+# then says "not worst", and the endpoints' own worst slack bounds them.
+LOOSE_MODES = {"capture"}
 
 # Rows of sta.tsv that these tables do not use
 OTHER_ROWS = {"call", "cell", "cell_arc", "loaded", "macro_pin", "nearest", "reference", "register", "width",
@@ -132,6 +139,8 @@ class Facts:
             instance = pin.rpartition("/")[0]
             if instance in self.clock_of_instance:
                 return self.clock_of_instance[instance]
+        if len(port_clocks.get(startpoint, ())) > 1:
+            return "+".join(sorted(port_clocks[startpoint]))
         raise TimingError(f"{self.path}: no clock found for the endpoint {endpoint} (startpoint {startpoint})")
 
 
@@ -163,8 +172,9 @@ def by_clock(facts):
     return worst
 
 
-def by_interface(facts, prefix):
-    """Budget and worst slacks of the timed ports of one prefix, by direction and clock."""
+def by_interface(facts, prefix, untimed_hold=False, strict=True):
+    """Budget and worst slacks of the timed ports of one prefix, by direction and clock. A port timed against
+    several clocks with one budget goes by all of them."""
     timed = {name: entry for name, entry in facts.ports.items()
              if name.startswith(prefix) and not entry[1] and not entry[2]}
     if not timed:
@@ -180,12 +190,15 @@ def by_interface(facts, prefix):
         budgets[port, side].add((clock, value))
     for port, (direction, _, _) in timed.items():
         for side in ("max", "min"):
-            if len(budgets[port, side]) != 1:
-                raise TimingError(f"{facts.path}: port {port} has {len(budgets[port, side])} {side} delays, not one")
-        (clock, high), = budgets[port, "max"]
-        (other, low), = budgets[port, "min"]
-        if other != clock:
-            raise TimingError(f"{facts.path}: port {port} has its delays on {clock} and {other}")
+            if not budgets[port, side]:
+                raise TimingError(f"{facts.path}: port {port} has no {side} delay")
+        clocks = {clock for clock, _ in budgets[port, "max"]}
+        values = {side: {value for _, value in budgets[port, side]} for side in ("max", "min")}
+        if clocks != {clock for clock, _ in budgets[port, "min"]} or any(len(values[side]) != 1 for side in values):
+            raise TimingError(f"{facts.path}: port {port} has delays {sorted(budgets[port, 'max'])} and "
+                              f"{sorted(budgets[port, 'min'])}, not one pair on each of its clocks")
+        clock = "+".join(sorted(clocks))
+        (high,), (low,) = values["max"], values["min"]
         group = groups.setdefault((direction, clock), {"ports": set(), "max": set(), "min": set(),
                                                        "slack": {}, "seen": defaultdict(set)})
         group["ports"].add(port)
@@ -201,8 +214,8 @@ def by_interface(facts, prefix):
         if side not in group["slack"] or slack < group["slack"][side][0]:
             group["slack"][side] = (slack, endpoint if not is_port else startpoint)
     for (direction, clock), group in groups.items():
-        for side in ("max", "min") if prefix not in UNTIMED_HOLD else ("max",):
-            if side not in group["slack"]:
+        for side in ("max", "min") if not untimed_hold else ("max",):
+            if side not in group["slack"] and strict:
                 raise TimingError(f"{facts.path}: no {side} slack on a path "
                                   f"{'from' if direction == 'input' else 'to'} the {prefix}* {direction}s")
     return groups
@@ -226,7 +239,9 @@ def clock_table(facts):
     rows = []
     for mode in MODES:
         worst = {corner: by_clock(facts[mode, corner]) for corner in CORNERS}
-        for clock in CLOCKS:
+        labels = [{clock for _, clock in worst[corner]} for corner in CORNERS]
+        shared = sorted(set.intersection(*labels) - set(CLOCKS))
+        for clock in CLOCKS + tuple(shared):
             row = [mode, clock]
             row += [ps(worst[corner]["max", clock][0]) for corner in ("SS", "TT")]
             row += [ps(worst[corner]["min", clock][0]) for corner in ("SS", "TT", "FF")]
@@ -238,31 +253,37 @@ def clock_table(facts):
     return table(header, rows)
 
 
+def worst_of(group, side):
+    return ps(group["slack"][side][0]) if side in group["slack"] else "not worst"
+
+
 def interface_table(facts):
     rows = []
     for mode in MODES:
         for prefix in INTERFACES[mode]:
-            groups = {corner: by_interface(facts[mode, corner], prefix) for corner in ("SS", "FF")}
+            untimed_hold = (mode, prefix) in UNTIMED_HOLD
+            groups = {corner: by_interface(facts[mode, corner], prefix, untimed_hold, mode not in LOOSE_MODES)
+                      for corner in ("SS", "FF")}
             for key in sorted(groups["SS"]):
                 if key not in groups["FF"]:
                     raise TimingError(f"{mode}: the {prefix}* {key[0]}s on {key[1]} are timed at SS only")
                 direction, clock = key
                 group = groups["SS"][key]
-                period = facts[mode, "SS"].periods.get(clock)
+                period = max((facts[mode, "SS"].periods.get(name) or 0) for name in clock.split("+"))
                 if not period:
                     raise TimingError(f"{mode}: no period for {clock}")
                 high = max(group["max"])
                 low = min(group["min"])
                 spread = "" if len(group["max"]) == 1 else f" to {min(group['max']) * 1000:.0f}"
                 seen = groups["SS"][key]["seen"]["max"] & groups["FF"][key]["seen"]["max"]
-                if prefix not in UNTIMED_HOLD:
+                if not untimed_hold:
                     seen &= groups["SS"][key]["seen"]["min"] & groups["FF"][key]["seen"]["min"]
-                hold = [ps(groups[corner][key]["slack"]["min"][0]) if prefix not in UNTIMED_HOLD else "false path"
+                hold = [worst_of(groups[corner][key], "min") if not untimed_hold else "false path"
                         for corner in ("SS", "FF")]
                 rows.append([
                     mode, f"{prefix}*", direction, clock, f"{len(group['ports'])} ({len(seen)})",
                     f"{high * 1000:.0f}{spread}", f"{low * 1000:.0f}", f"{100 * high / period:.1f}%",
-                    ps(groups["SS"][key]["slack"]["max"][0]), ps(groups["FF"][key]["slack"]["max"][0]),
+                    worst_of(groups["SS"][key], "max"), worst_of(groups["FF"][key], "max"),
                     *hold,
                 ])
     header = ["Mode", "Ports", "Dir", "Clock", "Count (seen)", "Delay max", "Delay min", "Share",

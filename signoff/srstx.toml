@@ -18,6 +18,10 @@ sdc = ["constraints/srstx_func.sdc"]
 name = "shift"
 sdc = ["constraints/srstx_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/srstx_capture.sdc"]
+
 # SRAM macros, with models of our own
 [[macro]]
 name = "fakeram_256x64"
@@ -50,7 +54,10 @@ names = ["ifft_start_bin[0]", "ifft_start_bin[1]", "ifft_start_bin[2]", "ifft_st
 reason = "ifft_start_bin of a beat is 16 times a block number, so its low four bits are always 0 (SRSTX interface, section Sizes)"
 
 # Crossings between clk_core and clk_meas. Sign-off searches the functional
-# mode alone, since shift only moves the chains, which stay in one domain.
+# and capture modes, since shift only moves the chains, which stay in one
+# domain. In capture the reset pins are timed inputs of both clocks, and
+# the bypass takes each domain's synchronized reset out of its own side,
+# so only the clear of the other side's FIFO still crosses.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_meas.write_gray_q*", "u_meas.read_gray_q*"]
@@ -70,7 +77,7 @@ reason = "reset pins from outside, each into the two-flop synchronizer of its ow
 [[crossing]]
 scheme = "reset"
 from = ["u_meas_reset_sync.synced*", "u_core_reset_sync.synced*", "u_meas.u_meas_reset_sync.q*"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "each domain's synchronized reset, into a two-flop synchronizer of the other clock that clears that side of the FIFO"
 
 # Supply from the chip's bumps: 16 um pads on a checkerboard, about 52 um
@@ -113,6 +120,14 @@ committed = "views/srstx_FF.lib"
 built = "$build/views/srstx_FF.lib"
 
 [[rebuilt]]
+committed = "views/srstx_capture_SS.lib"
+built = "$build/views/srstx_capture_SS.lib"
+
+[[rebuilt]]
+committed = "views/srstx_capture_FF.lib"
+built = "$build/views/srstx_capture_FF.lib"
+
+[[rebuilt]]
 committed = "views/srstx_func.sdc"
 built = "$build/views/srstx_func.sdc"
 
@@ -121,5 +136,13 @@ committed = "views/srstx_shift.sdc"
 built = "$build/views/srstx_shift.sdc"
 
 [[rebuilt]]
+committed = "views/srstx_capture.sdc"
+built = "$build/views/srstx_capture.sdc"
+
+[[rebuilt]]
 committed = "views/srstx_scan.tsv"
 built = "$build/views/srstx_scan.tsv"
+
+[[rebuilt]]
+committed = "views/srstx_spares.tsv"
+built = "$build/views/srstx_spares.tsv"
