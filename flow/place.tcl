@@ -18,6 +18,9 @@ if {[file size $unconstrained] > 0} {
 global_placement -timing_driven -skip_initial_place \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Spares go in among the placed logic, and legalization makes room for them
+source flow/spares.tcl
+
 buffer_ports -inputs
 estimate_parasitics -placement
 repair_design

@@ -10,8 +10,11 @@ proc driver_of {net} {
   return NULL
 }
 
+# Spare flops are scan flops too, but stay off the chains until an ECO
+# joins them
 proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]]
+                && ![string match $::env(SPARE_PREFIX)* [$inst getName]]}]
 }
 
 proc centre {inst} {

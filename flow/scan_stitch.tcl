@@ -175,6 +175,8 @@ proc split_groups {points limit} {
 }
 
 set tree_buffer [$db findMaster $::env(SCAN_BUFFER_CELL)]
+set tree_cells {}
+set tree_nets {}
 set level_points [lmap iterm $sinks {list $iterm [iterm_point $iterm]}]
 set level 0
 set buffer_count 0
@@ -185,6 +187,8 @@ while {1} {
   foreach group $groups {
     set buffer [odb::dbInst_create $block $tree_buffer scan_en_buffer_${level}_$group_index]
     set net [odb::dbNet_create $block scan_en_${level}_$group_index]
+    lappend tree_cells $buffer
+    lappend tree_nets $net
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
@@ -211,6 +215,17 @@ while {1} {
   set level_points $next_points
 }
 puts "scan_en drives [llength $sinks] pins through $buffer_count buffers in $level levels"
+
+# The tree is kept as built. Placement's repairs would otherwise take it
+# apart and chain large buffers along the wires, since scan_en is held
+# constant in the functional constraints. Capture times it, and its hold is
+# repaired at the root.
+foreach cell $tree_cells {
+  $cell setDoNotTouch 1
+}
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
 
 global_connect
 write_db [layout_file 4_scan_stitch.odb]

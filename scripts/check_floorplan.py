@@ -29,7 +29,7 @@ SETTINGS = [
     "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORE_UTILIZATION", "DIE_ASPECT",
     "DIE_AREA", "MACRO_HALO", "MACRO_CHANNEL", "MIN_ROUTING_LAYER",
     "MAX_ROUTING_LAYER", "IO_PLACER_V", "SCAN_CHAINS_CORE", "SCAN_CHAINS_MEAS",
-    "SCAN_ASYNC_PORTS", "PIN_ORDER_FILE", "LAYOUT_DIR",
+    "SCAN_ASYNC_PORTS", "PIN_ORDER_FILE", "LAYOUT_DIR", "SPARE_PREFIX",
 ]
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
@@ -397,8 +397,12 @@ def check_scan(design, masters, settings, failures):
     def master_name(instance):
         return components[instance]["master"]
 
+    # Spare flops stay off the chains and the scan_en tree until an ECO takes them
+    def is_spare(instance):
+        return instance.startswith(settings["SPARE_PREFIX"])
+
     def is_flop(instance):
-        return instance != "PIN" and master_name(instance).startswith("SDFH")
+        return instance != "PIN" and master_name(instance).startswith("SDFH") and not is_spare(instance)
 
     def is_repeater(instance):
         return instance != "PIN" and re.match(r"^(BUF|HB|INV)", master_name(instance)) is not None
@@ -425,7 +429,8 @@ def check_scan(design, masters, settings, failures):
 
     flops = [name for name in components if is_flop(name)]
     plain = [name for name in components
-             if SEQUENTIAL.match(master_name(name)) and not is_flop(name) and not master_name(name).startswith("ICG")]
+             if SEQUENTIAL.match(master_name(name)) and not is_flop(name) and not is_spare(name)
+             and not master_name(name).startswith("ICG")]
     failures.check(not plain, f"{len(plain)} registers without scan, such as {plain[:3]}")
     domain = {flop: clock_port(flop) for flop in flops}
 
@@ -536,7 +541,7 @@ def check_scan(design, masters, settings, failures):
             elif pin == "SE":
                 (inverted if parity else reached).add(instance)
     failures.check(not inverted, f"{len(inverted)} SE pins see scan_en inverted")
-    enables = {instance for (instance, pin) in net_of if pin == "SE"}
+    enables = {instance for (instance, pin) in net_of if pin == "SE" and not is_spare(instance)}
     failures.check(enables and reached == enables,
                    f"{len(enables - reached)} SE pins not on the scan_en tree")
     failures.check(buffers > 0, "scan_en has no buffer tree")

@@ -28,8 +28,11 @@ proc listed {report} {
 sta::with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock
 }
+# Spare flops keep their clock pin tied low until an ECO takes them
 foreach name [listed $report] {
-  fault "unconstrained $name"
+  if {![string match $::env(SPARE_PREFIX)*/CLK $name]} {
+    fault "unconstrained $name"
+  }
 }
 
 # Macros: placed and fixed, inside the core, on the manufacturing grid, and

@@ -148,8 +148,8 @@ class Connectivity:
         return None
 
 
-def trace(connectivity):
-    """Each chain from scan_in to scan_out: flops, parity, clock and any fault."""
+def trace(connectivity, spare_prefix):
+    """Each chain from scan_in to scan_out: flops, parity, clock and any fault. Spare flops stay off the chains."""
     chains = []
     chained = set()
     for index in range(CHAINS):
@@ -185,7 +185,8 @@ def trace(connectivity):
         if chain["fault"] is None and (len(clocks) != 1 or None in clocks):
             chain["fault"] = f"clocked by {sorted(map(str, clocks))}"
         chains.append(chain)
-    flops = {name for name in connectivity.netlist.instances if connectivity.is_scan_flop(name)}
+    flops = {name for name in connectivity.netlist.instances
+             if connectivity.is_scan_flop(name) and not name.startswith(spare_prefix)}
     return chains, flops - chained
 
 
@@ -226,13 +227,13 @@ def main():
     work = (args.work or args.netlist.parent / "scan_shift").resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    settings = make_settings(["SLOW_LIB_FILES", "DRIVER_LIB_FILES"])
+    settings = make_settings(["SLOW_LIB_FILES", "DRIVER_LIB_FILES", "SPARE_PREFIX"])
     netlist = read_netlist(existing([args.netlist])[0])
     cells = read_liberty(timing_libraries(settings))
     connectivity = Connectivity(netlist, cells)
 
     # Trace
-    chains, unchained = trace(connectivity)
+    chains, unchained = trace(connectivity, settings["SPARE_PREFIX"])
     faults = [f"chain {chain['index']}: {chain['fault']}" for chain in chains if chain["fault"]]
     if unchained:
         faults.append(f"{len(unchained)} scan flops on no chain, such as {sorted(unchained)[:3]}")

@@ -6,7 +6,7 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-from cells import CheckError
+from cells import CheckError, make_settings
 from check_scan_shift import Connectivity, repeater_kind, scan_inverts, trace
 from clock_tree import ClockTree, read_design
 from hold_buffers import bare
@@ -113,7 +113,7 @@ def main():
 
     design = read_design(args.netlist)
     connectivity = Connectivity(design.netlist, design.cells)
-    traced, unchained = trace(connectivity)
+    traced, unchained = trace(connectivity, make_settings(["SPARE_PREFIX"])["SPARE_PREFIX"])
     for chain in traced:
         if chain["fault"] or not chain["complete"]:
             raise CheckError(f"chain {chain['index']}: {chain['fault'] or 'does not reach its scan_out'}")
