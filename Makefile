@@ -10,6 +10,7 @@ SYNTH_DIR := $(BUILD)/synth
 export LAYOUT_DIR := $(BUILD)/layout
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SDC_FILE := constraints/srstx_func.sdc
+export CAPTURE_SDC_FILE := constraints/srstx_capture.sdc
 export NUM_CORES := $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -87,9 +88,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/place.tcl \
   flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl
 REPORT_SCRIPTS := flow/corners.tcl flow/timing.tcl flow/view_lib.tcl flow/view_sdc.tcl flow/view_lef.tcl \
-  flow/picture.tcl
+  flow/picture.tcl flow/test_trees.tcl
 SCAN_SCRIPTS := flow/scan_common.tcl flow/scan_order.tcl
-LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS) $(REPORT_SCRIPTS) $(SCAN_SCRIPTS),$(wildcard flow/*)) $(SDC_FILE) tools/tools.mk
+SPARE_SCRIPTS := flow/spares.tcl
+TRIAL_SCRIPTS := flow/metal_trial.tcl
+EXTRACT_SCRIPT := flow/extract.tcl
+LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS) $(REPORT_SCRIPTS) $(SCAN_SCRIPTS) $(SPARE_SCRIPTS) $(TRIAL_SCRIPTS) \
+  $(EXTRACT_SCRIPT),\
+  $(wildcard flow/*)) $(SDC_FILE) tools/tools.mk
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan_swap: $(LAYOUT_DIR)/2_scan_swap.odb
@@ -105,11 +111,13 @@ $(LAYOUT_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMM
 $(LAYOUT_DIR)/2_scan_swap.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/3_pdn.sha: $(LAYOUT_DIR)/2_scan_swap.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/4_scan_stitch.sha: $(LAYOUT_DIR)/3_pdn.odb flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_COMMON) FORCE
-$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/5_place.sha: $(LAYOUT_DIR)/4_scan_stitch.odb flow/place.tcl $(SPARE_SCRIPTS) $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl $(SCAN_SCRIPTS) $(LAYOUT_COMMON) FORCE
-$(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
-$(LAYOUT_DIR)/8_eco.sha: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
-$(LAYOUT_DIR)/9_finish.sha: $(LAYOUT_DIR)/8_eco.odb flow/finish.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/7_route.sha: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/corners.tcl $(CAPTURE_SDC_FILE) $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/8_eco.sha: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/7_route.def $(EXTRACT_SCRIPT) flow/eco.tcl flow/corners.tcl \
+  $(CAPTURE_SDC_FILE) $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/9_finish.sha: $(LAYOUT_DIR)/8_eco.odb $(LAYOUT_DIR)/8_eco.def $(EXTRACT_SCRIPT) flow/finish.tcl \
+  flow/corners.tcl $(LAYOUT_COMMON) FORCE
 
 $(LAYOUT_DIR)/%.sha:
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
@@ -123,6 +131,25 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 $(LAYOUT_DIR)/5_place.def $(LAYOUT_DIR)/5_place.v: $(LAYOUT_DIR)/5_place.odb
 	test -s $@
 
+# Parasitics of a routed layout for the last repairs and the final timing,
+# extracted by OpenROAD from the layout's DEF. The router's own extraction
+# read hold at the macro inputs up to 5.2 ps above sign-off's and setup
+# 8.7 ps below it on average (run r16).
+EXTRACT_TOOL = openroad -exit -no_splash -threads $(THREADS)
+
+$(LAYOUT_DIR)/7_route.def: $(LAYOUT_DIR)/7_route.odb
+	test -s $@
+
+$(LAYOUT_DIR)/8_eco.def: $(LAYOUT_DIR)/8_eco.odb
+	test -s $@
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef
+$(LAYOUT_DIR)/9_finish.odb: $(LAYOUT_DIR)/8_eco.spef
+
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(EXTRACT_SCRIPT)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT_TOOL) $(EXTRACT_SCRIPT) > $(LAYOUT_DIR)/$*_extract.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$*_extract.log; exit 1; }
+
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/9_finish.odb
 	test -s $@
 
@@ -132,17 +159,20 @@ CORNERS := SS FF
 
 timing: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/timing_$(corner).rpt)
 
-$(LAYOUT_DIR)/timing_%.sha: $(LAYOUT_DIR)/9_finish.odb flow/timing.tcl flow/corners.tcl $(LAYOUT_COMMON) FORCE
+$(LAYOUT_DIR)/timing_%.sha: $(LAYOUT_DIR)/9_finish.odb $(LAYOUT_DIR)/final.def $(EXTRACT_SCRIPT) flow/timing.tcl \
+  flow/corners.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
 
-$(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/timing_%.sha
+$(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/timing_%.sha $(LAYOUT_DIR)/final.spef
 	TIMING_CORNER=$* $(call layout_stage,flow/timing.tcl,$(LAYOUT_DIR)/timing_$*.log)
 	cat $@
 
-$(LAYOUT_DIR)/final_%.spef: $(LAYOUT_DIR)/timing_%.rpt
-	test -s $@
+# One set of RC rules serves both corners
+$(LAYOUT_DIR)/final_%.spef: $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/timing_%.rpt
+	cp $< $@
 
-.SECONDARY: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/timing_$(corner).sha $(LAYOUT_DIR)/final_$(corner).spef)
+.SECONDARY: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/timing_$(corner).sha $(LAYOUT_DIR)/final_$(corner).spef) \
+  $(LAYOUT_DIR)/7_route.spef $(LAYOUT_DIR)/8_eco.spef $(LAYOUT_DIR)/final.spef
 
 # GDS: the final DEF streamed with KLayout, with the kit's cell layouts
 # merged in. The macros have no layout in the kit and stay black boxes.
@@ -152,27 +182,38 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py flow/confi
 	python3 scripts/merge_gds.py --def $< --top $(DESIGN) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --black-box $(MACROS) --out $@
 
-# Hand-off views: LEF, Liberty at SS and FF, netlist, SDC of each mode,
-# SPEF and GDS. The Liberty views are written from constraints without the
-# port driver, which the model would count into every arc.
+# Hand-off views: LEF, Liberty of the functional and capture modes at SS
+# and FF, netlist, SDC of each mode, SPEF and GDS. The Liberty views are
+# written from constraints without the port driver, which the model would
+# count into every arc.
 VIEW_DIR := $(BUILD)/views
-MODES := func shift
-VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).gds \
-  $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) $(VIEW_DIR)/$(DESIGN)_scan.tsv
+MODES := func shift capture
+LIB_VIEWS := $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_capture_$(corner).lib)
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).gds $(addprefix $(VIEW_DIR)/,$(LIB_VIEWS)) \
+  $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) $(VIEW_DIR)/$(DESIGN)_scan.tsv $(VIEW_DIR)/$(DESIGN)_spares.tsv
 VIEW_HEADER := Generated by make views from the routed layout
 
 views: $(VIEWS)
 
-$(VIEW_DIR)/model.sdc: $(SDC_FILE)
+$(VIEW_DIR)/model_%.sdc: constraints/$(DESIGN)_%.sdc
 	mkdir -p $(@D)
 	grep -v -E '^\s*set_driving_cell' $< > $@
 	grep -q -E '^\s*set_driving_cell' $<
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model.sdc $(LAYOUT_DIR)/final_%.spef flow/view_lib.tcl flow/corners.tcl tools/tools.mk
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model_func.sdc $(LAYOUT_DIR)/final_%.spef flow/view_lib.tcl flow/corners.tcl tools/tools.mk
 	mkdir -p $(@D)
-	TIMING_CORNER=$* VIEW_SDC=$< VIEW_DIR=$(VIEW_DIR) $(call layout_stage,flow/view_lib.tcl,$(VIEW_DIR)/lib_$*.log)
+	TIMING_CORNER=$* VIEW_SDC=$< VIEW_NAME=$(DESIGN) VIEW_DIR=$(VIEW_DIR) \
+	  $(call layout_stage,flow/view_lib.tcl,$(VIEW_DIR)/lib_$*.log)
 	$(call replace_header,$@,/* $(VIEW_HEADER) and its $* parasitics */)
+
+# Capture at the tester's rate, with scan_en and both resets timed
+$(VIEW_DIR)/$(DESIGN)_capture_%.lib: $(VIEW_DIR)/model_capture.sdc $(LAYOUT_DIR)/final_%.spef flow/view_lib.tcl \
+  flow/corners.tcl tools/tools.mk
+	mkdir -p $(@D)
+	TIMING_CORNER=$* VIEW_SDC=$< VIEW_NAME=$(DESIGN)_capture VIEW_DIR=$(VIEW_DIR) \
+	  $(call layout_stage,flow/view_lib.tcl,$(VIEW_DIR)/lib_capture_$*.log)
+	$(call replace_header,$@,/* $(VIEW_HEADER) in capture mode and its $* parasitics */)
 
 $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(LAYOUT_DIR)/final_SS.spef flow/view_sdc.tcl flow/corners.tcl tools/tools.mk
 	mkdir -p $(@D)
@@ -192,6 +233,15 @@ $(VIEW_DIR)/$(DESIGN)_scan.tsv: $(LAYOUT_DIR)/final.v scripts/scan_chains.py scr
 	python3 scripts/scan_chains.py --netlist $< --view $@.new > $(VIEW_DIR)/scan_chains.rst
 	mv $@.new $@
 
+# Spare cells with their places, for metal-only changes. The script fails
+# on a spare that the later stages removed, resized or rewired.
+$(VIEW_DIR)/$(DESIGN)_spares.tsv: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/5_place.def \
+  scripts/spares.py scripts/cells.py scripts/clock_tree.py scripts/hold_buffers.py scripts/timing_figures.py flow/config.mk
+	mkdir -p $(@D)
+	python3 scripts/spares.py --placed $(LAYOUT_DIR)/5_place.def --def $(LAYOUT_DIR)/final.def \
+	  --netlist $(LAYOUT_DIR)/final.v --view $@.new > $(VIEW_DIR)/spares.rst
+	mv $@.new $@
+
 $(VIEW_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/final_%.spef
 	mkdir -p $(@D)
 	cp $< $@
@@ -209,8 +259,8 @@ $(VIEW_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 # stay in the build.
 RELEASE_DIR := views
 .PHONY: release_views read_views
-RELEASE_VIEWS := $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_scan.tsv
+RELEASE_VIEWS := $(DESIGN).lef $(LIB_VIEWS) $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_scan.tsv \
+  $(DESIGN)_spares.tsv
 
 release_views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS))
 	! grep -n -E '(^|[[:space:]"{(])/[[:alnum:]_.-]+/' $^
@@ -218,18 +268,22 @@ release_views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS))
 	cp $^ $(RELEASE_DIR)/
 
 # The committed views read back as the chip reads them: tech LEF, abstract
-# and both Liberty corners around a wrapper of the block. READ_VIEWS_FROM
-# names another folder of views to read.
+# and the Liberty of both modes at both corners around a wrapper of the
+# block. READ_VIEWS_FROM names another folder of views to read.
 READ_VIEWS_FROM ?= $(RELEASE_DIR)
 READ_DIR := $(BUILD)/read_views
 
 read_views: $(READ_DIR)/read_views.log
 
-$(READ_DIR)/read_views.log: $(addprefix $(READ_VIEWS_FROM)/,$(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib)) \
+$(READ_DIR)/read_views.log: $(addprefix $(READ_VIEWS_FROM)/,$(DESIGN).lef $(LIB_VIEWS)) \
   $(PIN_ORDER_FILE) scripts/read_views.tcl FORCE
 	mkdir -p $(@D)
-	READ_VIEWS_FROM=$(READ_VIEWS_FROM) READ_DIR=$(@D) openroad -exit -no_splash -threads $(THREADS) scripts/read_views.tcl \
-	  > $@.new 2>&1 || { grep -v STA-1212 $@.new | tail -20; exit 1; }
+	rm -f $@.new
+	for mode in func capture; do \
+	  READ_VIEWS_MODE=$$mode READ_VIEWS_FROM=$(READ_VIEWS_FROM) READ_DIR=$(@D) \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/read_views.tcl >> $@.new 2>&1 \
+	    || { grep -v STA-1212 $@.new | tail -20; exit 1; }; \
+	done
 	mv $@.new $@
 	cat $(@D)/read_views.rpt
 
@@ -332,7 +386,27 @@ REPORT_DIR := $(BUILD)/reports
 .PHONY: reports
 
 reports: $(REPORT_DIR)/timing_figures.rst $(REPORT_DIR)/hold_buffers.rst $(REPORT_DIR)/hold_estimate.rst \
-  $(REPORT_DIR)/clock_tree.rst $(REPORT_DIR)/power_parts.rst $(REPORT_DIR)/scan_chains.rst
+  $(REPORT_DIR)/clock_tree.rst $(REPORT_DIR)/power_parts.rst $(REPORT_DIR)/scan_chains.rst $(REPORT_DIR)/spares.rst \
+  $(REPORT_DIR)/test_trees.rst $(REPORT_DIR)/scan_order_diff.rst
+
+# Chain order of this build against that of an earlier release, whose
+# committed scan view is taken from the repository's history
+SCAN_BASE ?= 9e086e1
+
+$(REPORT_DIR)/scan_order_diff.rst: $(VIEW_DIR)/$(DESIGN)_scan.tsv scripts/scan_order_diff.py
+	mkdir -p $(@D)
+	git show $(SCAN_BASE):views/$(DESIGN)_scan.tsv > $(REPORT_DIR)/scan_base.tsv
+	python3 scripts/scan_order_diff.py --old $(REPORT_DIR)/scan_base.tsv --new $< > $@.new
+	mv $@.new $@
+
+# Trees of scan_en and the reset pins in capture, at each corner
+$(REPORT_DIR)/test_trees.rst: $(foreach corner,$(CORNERS),$(REPORT_DIR)/test_trees_$(corner).rpt)
+	cat $^ > $@
+
+$(REPORT_DIR)/test_trees_%.rpt: $(LAYOUT_DIR)/final_%.spef flow/test_trees.tcl flow/corners.tcl $(CAPTURE_SDC_FILE)
+	mkdir -p $(@D)
+	TIMING_CORNER=$* $(call layout_stage,flow/test_trees.tcl,$(REPORT_DIR)/test_trees_$*.log)
+	cp $(LAYOUT_DIR)/test_trees_$*.rpt $@
 
 $(REPORT_DIR)/timing_figures.rst: $(SIGNOFF_OUT)/report.json scripts/timing_figures.py
 	mkdir -p $(@D)
@@ -366,6 +440,40 @@ $(REPORT_DIR)/power_parts.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v 
 $(REPORT_DIR)/scan_chains.rst: $(VIEW_DIR)/$(DESIGN)_scan.tsv
 	mkdir -p $(@D)
 	cp $(VIEW_DIR)/scan_chains.rst $@
+
+$(REPORT_DIR)/spares.rst: $(VIEW_DIR)/$(DESIGN)_spares.tsv
+	mkdir -p $(@D)
+	cp $(VIEW_DIR)/spares.rst $@
+
+# Trial metal-only change on a scratch copy of the routed layout. One spare
+# flop is clocked from the nearest clk_core leaf, joins scan_en and a chain,
+# and takes D from a spare gate of its cluster. Sign-off's frozen check
+# holds the base layers to the final layout, and the shift check runs
+# through the chain that now holds the spare.
+METAL_TRIAL_DIR := $(BUILD)/metal_trial
+METAL_TRIAL_CONFIG := signoff/$(DESIGN)_metal_trial.toml
+export METAL_TRIAL_SPARE ?= spare_22_SDFHx1_0
+export METAL_TRIAL_GATE ?= NAND2x1_0
+.PHONY: metal_trial metal_trial_checks
+
+metal_trial: $(METAL_TRIAL_DIR)/metal_trial.odb
+
+$(METAL_TRIAL_DIR)/metal_trial.odb: $(LAYOUT_DIR)/9_finish.odb flow/metal_trial.tcl flow/corners.tcl flow/scan_common.tcl \
+  $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	LAYOUT_DIR=$(@D) METAL_TRIAL_START=$< $(call layout_stage,flow/metal_trial.tcl,$(@D)/metal_trial.log)
+
+$(METAL_TRIAL_DIR)/metal_trial.def $(METAL_TRIAL_DIR)/metal_trial.v: $(METAL_TRIAL_DIR)/metal_trial.odb
+	test -s $@
+
+metal_trial_checks: $(METAL_TRIAL_DIR)/metal_trial.def $(METAL_TRIAL_DIR)/metal_trial.v $(LAYOUT_DIR)/final.def \
+  $(METAL_TRIAL_CONFIG) scripts/check_scan_shift.py
+	rm -f $(METAL_TRIAL_DIR)/checks.failed
+	signoff run $(METAL_TRIAL_CONFIG) -D build=$(BUILD) -j $(THREADS) --only frozen --out $(METAL_TRIAL_DIR)/signoff \
+	  || touch $(METAL_TRIAL_DIR)/checks.failed
+	python3 scripts/check_scan_shift.py --netlist $(METAL_TRIAL_DIR)/metal_trial.v --work $(METAL_TRIAL_DIR)/scan_shift \
+	  --threads $(THREADS) || touch $(METAL_TRIAL_DIR)/checks.failed
+	test ! -e $(METAL_TRIAL_DIR)/checks.failed
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/model $(BUILD)/signoff/bench* $(BUILD)/signoff/early* \

@@ -97,6 +97,23 @@ export SCAN_BUFFER_FANOUT = 24
 export PLACE_DENSITY    = 0.62
 export PLACE_SEED       = 1
 
+# Spare cells. Clusters stand on a grid of at most SPARE_PITCH (x and y, um)
+# over the core. On the 9 x 7 grid, 53 clusters are left clear of the macros
+# and channels, and every point of the core logic lies within 15.1 um of one.
+# The mix is given as cell and count a cluster, and 53 clusters of 3.09 um2
+# take 164 um2, 1.5% of the cell area. Sizes are the ones that the netlist
+# uses most. The gates are x1 because the kit's xp sizes are barred from
+# synthesis and repair, and the delay cells are the two that hold repair
+# used most.
+export SPARE_PREFIX     = spare_
+export SPARE_PITCH      = 22.6 19.2
+export SPARE_CLUSTER_WIDTH = 3.24
+export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_L
+export SPARE_MIX        = NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AOI22x1_ASAP7_75t_L 2 \
+                          OAI22x1_ASAP7_75t_L 2 XOR2x2_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 4 \
+                          BUFx4_ASAP7_75t_L 2 HB1xp67_ASAP7_75t_L 2 HB2xp67_ASAP7_75t_L 2 \
+                          SDFHx1_ASAP7_75t_L 3
+
 # Clock tree. Clock wires are estimated on M5, where the trunks are routed,
 # and not with the platform's clock value, which is near M1's.
 export CTS_WIRE_LAYER   = M5
@@ -104,16 +121,20 @@ export CTS_WIRE_LAYER   = M5
 # on average, a third of them with 8 or fewer, and 92 BUFx24 at the tops of
 # its gated branches. Leaves of up to 20 sinks within 30 um, and BUFx12f at
 # the branch tops, take fewer buffers and less clock power. The builder's
-# root cell is also its branch-top cell, and BUFx24 keeps clk_meas at two
+# root cell is also its branch-top cell, and BUFx24 keeps clk_meas at few
 # levels, so the branch tops are resized after the tree is built. The tree
-# arrives earlier, and a BUFx16f root of clk_core behind a BUFx6f gives the
-# time back.
+# arrives earlier, and a BUFx16f root of clk_core behind a BUFx6f gives most
+# of the time back. The last repair puts one more buffer ahead of a root
+# that still comes early against 1.0 (CLOCK_ARRIVAL_TARGETS).
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
 export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # Skew and slew aims in ps. The skew aim is well inside the 80 ps target
-# because routing and the 5% derate add to it.
+# because routing and the 5% derate add to it. With the spares in place an
+# aim of 20 or 25 ps gave clk_core 29 ps at SS after routing, against 40 ps
+# for 30 ps, but the same aim gave clk_meas a tree 15 to 21 ps later than
+# 1.0's (trials of run r17).
 export CTS_MAX_SKEW     = 30
 export CTS_MAX_SLEW     = 55
 export CTS_CLUSTER_SIZE = 20
@@ -123,25 +144,60 @@ export CTS_CLUSTER_DIAMETER = 30
 # clock and a comma list of cells
 export CTS_ROOT_DELAY   = clk_core BUFx16f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L
 
+# Clocks whose root drives a lone buffer, which is taken out. With the
+# spares in place the builder put one under the clk_meas root, and that
+# tree came 12 to 14 ps later than 1.0's at every corner (run r16).
+export CTS_ROOT_BYPASS  = clk_meas
+
+# Roots moved a share of the way from the clock pin to the middle of their
+# loads, as clock and share. Without its lone buffer the clk_meas root drove
+# long wires from the pin, whose delay changes little from corner to
+# corner, and came 5.1 ps early at SS and 5.5 ps late at FF against 1.0;
+# moved the whole way it came 5.6 and 3.9 ps late (trials of run r17).
+export CTS_ROOT_CENTRE  = clk_meas 0.6
+
+# Mean clock arrival at the registers that the chip was balanced to, in ps
+# at SS and FF (release 1.0, run r09), and the cells from which the last
+# repair picks one to put ahead of a root that comes early
+export CLOCK_ARRIVAL_TARGETS = clk_core 262.9 161.5 clk_meas 130.4 73.5
+export CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                          BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+export CLOCK_ARRIVAL_TOLERANCE = 1.5
+
 # Repair margins in ps, after the tree and on global routes
 export SETUP_MARGIN     = 15
 export HOLD_MARGIN      = 5
+
+# Test controls timed in capture. Their hold is repaired at the root of
+# each tree, with the larger delay cell where more than the step (ps) is
+# missing at FF. A cell costs the reset pins' functional paths about 2.5
+# times its delay at FF, so the small cell goes in steps.
+export TEST_ROOT_PORTS  = scan_en rst_core_n rst_meas_n
+export TEST_ROOT_CELLS  = HB1xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export TEST_ROOT_STEP   = 45
+export TEST_ROOT_MAX_CELLS = 4
+# Setup slack in ps at SS that a root cell must leave on the functional
+# paths from the reset pins, which the functional target covers too
+export TEST_ROOT_SETUP_MARGIN = 30
 
 # Hold is repaired with the kit's delay cells in LVT, which give the most
 # delay for their area and leakage. They are barred from every other repair.
 export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Hold margins in ps of the repair on extracted parasitics after routing.
-# Sign-off read hold up to 3.3 ps below this extraction at registers and
-# 5.9 ps below it at the macros (trial K2 of run r11), and the macros' inputs
-# are held to +10 ps, so their clock pins take 7.5 ps more than the
-# constraints' 8 ps of hold uncertainty in the repairs.
-export ECO_HOLD_MARGIN  = 8.5
-export MACRO_HOLD_UNCERTAINTY = 15.5
+# With sign-off's extraction, the router's timer read hold at most 0.3 ps
+# above sign-off at registers and 0.1 ps at the macros (run r16), so the
+# margin is the +5 ps target with a little more, and the macros' clock pins
+# take 4 ps more than the constraints' 8 ps of hold uncertainty to hold
+# their inputs to +10 ps.
+export ECO_HOLD_MARGIN  = 6.5
+export MACRO_HOLD_UNCERTAINTY = 12
 
-# Setup slack in ps at SS, on that extraction, that the return of SLVT cells
-# to LVT must leave. Sign-off read setup 5 to 6 ps better than it.
-export VT_RECOVERY_MARGIN = 25
+# Setup slack in ps at SS that the return of SLVT cells to LVT must leave.
+# It runs on the extraction of the repaired layout, whose wires stay as they
+# are from then on, and there the router's timer read the worst setup path
+# as sign-off did (+19.3 ps on one layout).
+export VT_RECOVERY_MARGIN = 26
 
 # Routing. Clock nets stay on M4 and above, away from the crowded M2 and M3.
 # Over the macros M6 is the only horizontal layer left to signals, and the

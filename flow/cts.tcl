@@ -46,6 +46,64 @@ foreach inst [$block getInsts] {
 }
 puts "$resized branch tops resized to $::env(CTS_BRANCH_BUFFER)"
 
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Root bypass. Where the builder hangs a single buffer under a clock's root,
+# that buffer only adds a level, and its loads go on the root's net.
+foreach clock $::env(CTS_ROOT_BYPASS) {
+  set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set root_net [[$root findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set single [[lindex $loads 0] getInst]
+  set below [[$single findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  puts "Root of $clock: [$single getName] taken out, [llength [$root_net getITerms]] pins on [$root_net getName]"
+  odb::dbInst_destroy $single
+  odb::dbNet_destroy $below
+}
+
+# Root place. A root that drives its loads from the clock pin over long
+# wires puts wire delay, which changes little from corner to corner, where
+# 1.0's tree had cell delay. Such a root moves the given share of the way
+# to the middle of its loads, and the pin's driver takes that wire.
+foreach {clock share} $::env(CTS_ROOT_CENTRE) {
+  set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  lassign [$root getLocation] root_x root_y
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [box_centre [[$iterm getInst] getBBox]] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  $root setLocation [expr {round($root_x + $share * ($x / $count - $root_x))}] \
+    [expr {round($root_y + $share * ($y / $count - $root_y))}]
+  puts [format "Root of %s moved %.0f%% of the way to the middle of its %d loads" $clock [expr {100 * $share}] $count]
+}
+
 # Root delay. The tree reaches the registers earlier than the one that the
 # chip was balanced to, so the difference is put back between the clock
 # port and the root buffer, where it moves every register alike. The root
@@ -80,9 +138,6 @@ proc driving_inst {net} {
   return {}
 }
 
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # The clock gate behind a register, through the buffers of the tree
 proc clock_gate_of {register} {

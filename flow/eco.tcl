@@ -7,13 +7,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [layout_file eco.spef]
+# Parasitics of the routed layout, extracted from its DEF (flow/extract.tcl)
 foreach corner $corners {
-  read_spef -corner $corner [layout_file eco.spef]
+  read_spef -corner $corner [layout_file 7_route.spef]
+  read_spef -name capture_$corner [layout_file 7_route.spef]
+  set capture_spef($corner) capture_$corner
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 report_stage eco_extracted
 write_hold_slacks FF 30 [layout_file eco_extracted_hold_FF.tsv]
 
@@ -32,73 +33,71 @@ foreach inst [$block getInsts] {
 # Repair. The margin is the target at FF plus the largest gap seen between
 # this extraction and sign-off's.
 global_route -start_incremental
-set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [macro_clock_pins]
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_TOOL_ARGS)
-set_dont_use $::env(HOLD_CELLS)
+repair_hold eco $::env(ECO_HOLD_MARGIN)
 
-# Threshold voltage. Repairs took cells to SLVT on paths that have setup
-# slack to spare after routing, and an SLVT flop takes twice an LVT flop's
-# power at the workload. Those cells go back to LVT, the cells with the most
-# slack first, in batches that are halved until the worst setup slack stays
-# above its margin and the worst hold slack where the repair left it.
-proc lvt_twin {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_SL$} $name {_L} twin]} {
-    return NULL
+
+# Mean clock arrival. A change of placement gives the tree builder another
+# tree, and the chip was balanced to the mean arrival of release 1.0 at the
+# registers. A clock that arrives early gets one buffer ahead of its root,
+# the cell of the trim list that comes closest at SS and FF. The mean is
+# taken as the constraints take it for the port budgets.
+proc scene_means {clock} {
+  set means {}
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    dict set means $scene [::clock_arrival::mean $pins]
   }
-  return [[ord::get_db] findMaster $twin]
+  return $means
 }
 
-proc inst_slack {inst} {
-  set slack {}
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set value [get_property $pin slack_max]
-    if {$value ne "" && ($slack eq {} || $value < $slack)} {
-      set slack $value
+proc pin_arrival {pin scene} {
+  sta::with_output_to_variable text {
+    report_arrival -scene $scene -digits 6 $pin
+  }
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+foreach {clock target_ss target_ff} $::env(CLOCK_ARRIVAL_TARGETS) {
+  set means [scene_means $clock]
+  set miss_ss [expr {[dict get $means SS] - $target_ss}]
+  set miss_ff [expr {[dict get $means FF] - $target_ff}]
+  set worst [expr {max(abs($miss_ss), abs($miss_ff))}]
+  puts [format "Mean arrival of %s: %+.1f ps at SS, %+.1f ps at FF against release 1.0" $clock $miss_ss $miss_ff]
+  if {$worst <= $::env(CLOCK_ARRIVAL_TOLERANCE) || $miss_ss > 0 || $miss_ff > 0} {
+    continue
+  }
+  set port_net [[$block findBTerm $clock] getNet]
+  set first [lindex [$port_net getITerms] 0]
+  set first_pin [get_pins "[[$first getInst] getName]/[[$first getMTerm] getName]"]
+  set before_ss [pin_arrival $first_pin SS]
+  set before_ff [pin_arrival $first_pin FF]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set location [lmap value [[$first getInst] getLocation] {expr {$value / $dbu}}]
+  set trim [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell [lindex $::env(CLOCK_TRIM_CELLS) 0] \
+              -buffer_name ${clock}_trim -net_name ${clock}_trim -location $location]
+  set trim [$block findInst [get_full_name $trim]]
+  set best {}
+  foreach cell $::env(CLOCK_TRIM_CELLS) {
+    $trim swapMaster [[ord::get_db] findMaster $cell]
+    set left [expr {max(abs($miss_ss + [pin_arrival $first_pin SS] - $before_ss),
+                        abs($miss_ff + [pin_arrival $first_pin FF] - $before_ff))}]
+    if {$best eq {} || $left < [lindex $best 1]} {
+      set best [list $cell $left]
     }
   }
-  return $slack
+  lassign $best cell left
+  if {$left >= $worst} {
+    remove_root_delay $trim
+    continue
+  }
+  $trim swapMaster [[ord::get_db] findMaster $cell]
+  $trim setDoNotTouch 1
+  set means [scene_means $clock]
+  puts [format "Mean arrival of %s with %s ahead of its root: %+.1f ps at SS, %+.1f ps at FF" $clock $cell \
+    [expr {[dict get $means SS] - $target_ss}] [expr {[dict get $means FF] - $target_ff}]]
 }
-
-proc swap_batch {batch} {
-  set undo {}
-  foreach inst $batch {
-    lappend undo [list $inst [$inst getMaster]]
-    $inst swapMaster [lvt_twin $inst]
-  }
-  if {[worst_slack -max] >= $::env(VT_RECOVERY_MARGIN) && [worst_slack -min] >= $::hold_floor} {
-    return [llength $batch]
-  }
-  foreach entry $undo {
-    lassign $entry inst master
-    $inst swapMaster $master
-  }
-  if {[llength $batch] == 1} {
-    return 0
-  }
-  set half [expr {[llength $batch] / 2}]
-  return [expr {[swap_batch [lrange $batch 0 [expr {$half - 1}]]] + [swap_batch [lrange $batch $half end]]}]
-}
-
-set candidates {}
-foreach inst [$block getInsts] {
-  if {[lvt_twin $inst] ne "NULL" && ![$inst isDoNotTouch]} {
-    set slack [inst_slack $inst]
-    if {$slack ne {} && $slack > $::env(VT_RECOVERY_MARGIN)} {
-      lappend candidates [list $slack $inst]
-    }
-  }
-}
-set candidates [lmap entry [lsort -real -decreasing -index 0 $candidates] {lindex $entry 1}]
-set hold_floor [expr {min($::env(ECO_HOLD_MARGIN), [worst_slack -min])}]
-set recovered 0
-for {set first 0} {$first < [llength $candidates]} {incr first 500} {
-  incr recovered [swap_batch [lrange $candidates $first [expr {$first + 499}]]]
-}
-puts "Threshold voltage: $recovered of [llength $candidates] SLVT cells with setup slack over\
-  $::env(VT_RECOVERY_MARGIN) ps back to LVT"
-report_stage eco_lvt
 
 unset_clock_uncertainty -hold [macro_clock_pins]
 detailed_placement
@@ -134,3 +133,4 @@ detailed_route_checked eco
 
 global_connect
 write_db [layout_file 8_eco.odb]
+write_def [layout_file 8_eco.def]

@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 read_db [layout_file 6_cts.odb]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -48,3 +48,4 @@ detailed_route_checked route
 
 global_connect
 write_db [layout_file 7_route.odb]
+write_def [layout_file 7_route.def]

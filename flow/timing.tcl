@@ -1,12 +1,10 @@
-# Timing of the final layout on extracted parasitics, one corner a session
+# Timing of the final layout on its extracted parasitics, one corner a session
 source flow/corners.tcl
 
 read_db [layout_file 9_finish.odb]
 
 set corner $::env(TIMING_CORNER)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [layout_file final_$corner.spef]
-read_spef [layout_file final_$corner.spef]
+read_spef [layout_file final.spef]
 
 # The constraints come after the parasitics, so that the port budgets count
 # from the mean clock arrival of the extracted tree.

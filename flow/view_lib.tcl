@@ -1,4 +1,4 @@
-# Liberty view of the block at one corner
+# Liberty view of the block in one mode at one corner
 source flow/corners.tcl
 
 set corner $::env(TIMING_CORNER)
@@ -10,9 +10,12 @@ read_spef [layout_file final_$corner.spef]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# The cell keeps the block's name in every mode, and the library takes the
+# view's name, so that a reader can load the modes side by side.
 file mkdir $::env(VIEW_DIR)
-set lib_file [file join $::env(VIEW_DIR) $::env(DESIGN_NAME)_$corner.lib]
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $lib_file
+set library $::env(VIEW_NAME)_$corner
+set lib_file [file join $::env(VIEW_DIR) $library.lib]
+write_timing_model -corner $corner -library_name $library $lib_file
 
 # Block area
 

@@ -16,7 +16,11 @@ from timing_figures import table
 # Hold uncertainty of the constraints, which also shows the report is in ps
 HOLD_UNCERTAINTY_PS = 8.0
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|(scan_en|rst_core_n|rst_meas_n)_root_delay\d*)$")
+
+# Test controls whose trees are counted apart, by the kind of tree
+TEST_TREES = {"scan_en": "scan_en tree", "rst_core_n": "reset tree", "rst_meas_n": "reset tree"}
+BYPASS_NAME = re.compile(r"u_bypass$")
 SCRIPT = ROOT / "scripts" / "hold_buffers.tcl"
 OPENROAD = ["openroad", "-no_splash", "-exit"]
 LAYOUT_SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "SDC_FILE", "SLOW_LIB_FILES", "DRIVER_LIB_FILES",
@@ -27,6 +31,7 @@ MACRO_PINS = {"addr_in": "SRAM address", "wd_in": "SRAM write data", "we_in": "S
 FLOP_PINS = {"D": "register D", "SI": "scan SI", "SE": "scan SE"}
 GATE_PINS = {"ENA": "clock-gate enable", "SE": "clock-gate test enable"}
 KINDS = list(MACRO_PINS.values()) + list(FLOP_PINS.values()) + list(GATE_PINS.values()) + ["output port", "other"]
+TREE_KINDS = sorted(set(TEST_TREES.values()))
 
 
 def bare(name):
@@ -124,6 +129,20 @@ class Design:
             net = self.netlist.instances[driver][1]["A"][0]
         return chain, "port"
 
+    def tree_cells(self, port):
+        """Buffers of a test control's tree, from its port through the reset bypass to its pins."""
+        cells = set()
+        stack = [bit for direction, bits in [self.netlist.ports[port]] for bit in bits]
+        while stack:
+            net = stack.pop()
+            for load, pin in self.loads[net]:
+                if load in cells:
+                    continue
+                if self.passes(load) or (BYPASS_NAME.search(bare(load)) and pin == "A2"):
+                    cells.add(load)
+                    stack.append(self.output_net(load))
+        return cells
+
     def endpoints(self, kind):
         """Every connected pin of a kind, to count the share that has hold buffers."""
         count = 0
@@ -146,6 +165,11 @@ def placement_tables(design):
     if not_buffers:
         raise CheckError(f"{len(not_buffers)} hold instances are not buffers, such as {not_buffers[0]}")
 
+    tree_of = {}
+    for port, tree in TEST_TREES.items():
+        for cell in design.tree_cells(port):
+            tree_of[cell] = tree
+
     by_unit = defaultdict(Counter)
     by_kind = Counter()
     ends_of = {}
@@ -157,6 +181,8 @@ def placement_tables(design):
         ends_of[name] = ends
         kinds = {design.kind(end) for end in ends}
         units = {"ports" if end[0] == "port" else unit_of(end[0]) for end in ends}
+        if name in tree_of:
+            kinds = {tree_of[name]}
         kind = kinds.pop() if len(kinds) == 1 else "several kinds"
         unit = units.pop() if len(units) == 1 else "several units"
         by_kind[kind] += 1
@@ -169,12 +195,13 @@ def placement_tables(design):
 
     lines = [f"{len(holds)} hold buffers: " + ", ".join(f"{count} {master}" for master, count in masters.most_common()),
              ""]
-    columns = [kind for kind in KINDS + ["several kinds"] if by_kind[kind]]
+    columns = [kind for kind in KINDS + TREE_KINDS + ["several kinds"] if by_kind[kind]]
     rows = []
     for unit in sorted(by_unit, key=lambda unit: -sum(by_unit[unit].values())):
         rows.append([unit, sum(by_unit[unit].values())] + [by_unit[unit][kind] or "" for kind in columns])
     rows.append(["all", len(holds)] + [by_kind[kind] for kind in columns])
-    lines.append("Hold buffers by the unit and the kind of the pins they end on:")
+    lines.append("Hold buffers by the unit and the kind of the pins they end on. Those inside the trees of scan_en "
+                 "and the reset pins, from the port to the pins, are counted by tree:")
     lines.append("")
     lines.append(table(["Unit", "Buffers"] + columns, rows))
     lines.append("")

@@ -15,7 +15,10 @@ from hold_buffers import HOLD_NAME, bare
 from timing_figures import table
 
 COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
-PARTS = ("Clock tree", "Registers", "Hold buffers", "Other buffers and logic", "Macros")
+PARTS = ("Clock tree", "Registers", "Hold buffers", "Spare cells", "Other buffers and logic", "Macros")
+
+# Spare cells, by the name prefix that the layout gives them
+SPARE_NAME = re.compile(r"^spare_")
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
 SIGNOFF_CONFIG = ROOT / "signoff" / "srstx.toml"
@@ -30,8 +33,10 @@ def part_of(tree, instance):
         return "Clock tree"
     if design.master(instance).startswith("fakeram"):
         return "Macros"
-    if design.cells[design.master(instance)].sequential:
+    if design.cells[design.master(instance)].sequential and not SPARE_NAME.match(bare(instance)):
         return "Registers"
+    if SPARE_NAME.match(bare(instance)):
+        return "Spare cells"
     if HOLD_NAME.match(bare(instance)):
         return "Hold buffers"
     return "Other buffers and logic"

@@ -5,8 +5,18 @@ set read_dir $::env(READ_DIR)
 set corners {SS FF}
 set_thread_count $::env(NUM_CORES)
 
+# One mode's Liberty views a session. Every view names its cell after the
+# block, the cell's arcs come from the first library read, and a library
+# read later takes over its corner. The capture views are therefore read in
+# a session of their own, after the functional ones.
+set mode [expr {[info exists ::env(READ_VIEWS_MODE)] ? $::env(READ_VIEWS_MODE) : "func"}]
+set view [expr {$mode eq "func" ? $design : "${design}_$mode"}]
+set libraries [lmap corner $corners {string cat $view _ $corner}]
+
 set report [file join $read_dir read_views.rpt]
-close [open $report w]
+if {$mode eq "func"} {
+  close [open $report w]
+}
 
 proc say {text} {
   puts $text
@@ -25,8 +35,39 @@ proc some {names} {
   expr {[llength $names] > 5 ? "$shown and [expr {[llength $names] - 5}] more" : $shown}
 }
 
+# Signal pins of a Liberty cell, with their directions
+proc liberty_pins {library} {
+  set pins {}
+  foreach port [get_lib_pins $library/$::design/*] {
+    if {[$port is_bus] || [$port is_pwr_gnd]} continue
+    dict set pins [get_name $port] [get_property $port direction]
+  }
+  return $pins
+}
+
+proc compare_pins {expected expected_name found found_name} {
+  set missing [lmap name [dict keys $expected] {expr {[dict exists $found $name] ? [continue] : $name}}]
+  set extra [lmap name [dict keys $found] {expr {[dict exists $expected $name] ? [continue] : $name}}]
+  set turned [lmap name [dict keys $expected] {
+    expr {[dict exists $found $name] && [dict get $found $name] ne [dict get $expected $name] ? $name : [continue]}
+  }]
+  if {$missing ne {}} {
+    fail "[llength $missing] pins of $expected_name are not in $found_name: [some $missing]"
+  }
+  if {$extra ne {}} {
+    fail "[llength $extra] pins of $found_name are not in $expected_name: [some $extra]"
+  }
+  if {$turned ne {}} {
+    fail "[llength $turned] pins have another direction in $found_name than in $expected_name: [some $turned]"
+  }
+}
+
 # Views
-foreach name [list $design.lef {*}[lmap corner $corners {string cat $design _ $corner .lib}]] {
+set needed [list $design.lef {*}[lmap library $libraries {string cat $library .lib}]]
+if {$mode ne "func"} {
+  lappend needed {*}[lmap corner $corners {string cat $design _ $corner .lib}]
+}
+foreach name $needed {
   if {![file readable [file join $view_dir $name]]} {
     fail "view $name is missing in $view_dir"
   }
@@ -38,10 +79,10 @@ foreach lef $::env(SC_LEF) {
 }
 read_lef [file join $view_dir $design.lef]
 define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner [file join $view_dir ${design}_$corner.lib]
-  if {[get_lib_cells -quiet ${design}_$corner/$design] eq {}} {
-    fail "${design}_$corner.lib has no cell $design in library ${design}_$corner"
+foreach corner $corners library $libraries {
+  read_liberty -corner $corner [file join $view_dir $library.lib]
+  if {[get_lib_cells -quiet $library/$design] eq {}} {
+    fail "$library.lib has no cell $design in library $library"
   }
 }
 
@@ -86,26 +127,140 @@ foreach mterm [$master getMTerms] {
 }
 
 # Pins of each Liberty view
-foreach corner $corners {
-  set lib_pins {}
-  foreach port [get_lib_pins ${design}_$corner/$design/*] {
-    if {[$port is_bus] || [$port is_pwr_gnd]} continue
-    dict set lib_pins [get_name $port] [get_property $port direction]
+foreach library $libraries {
+  compare_pins $lef_pins "the LEF" [liberty_pins $library] $library.lib
+}
+
+# Wrapper around the block
+set widths {}
+foreach pin $pin_table {
+  lassign $pin name direction
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+    if {![dict exists $widths $base] || [lindex [dict get $widths $base] 1] < $index} {
+      dict set widths $base [list $direction $index]
+    }
+  } else {
+    dict set widths $name [list $direction -1]
   }
-  set missing [lmap name [dict keys $lef_pins] {expr {[dict exists $lib_pins $name] ? [continue] : $name}}]
-  set extra [lmap name [dict keys $lib_pins] {expr {[dict exists $lef_pins $name] ? [continue] : $name}}]
-  set turned [lmap name [dict keys $lef_pins] {
-    expr {[dict exists $lib_pins $name] && [dict get $lib_pins $name] ne [dict get $lef_pins $name] ? $name : [continue]}
-  }]
-  if {$missing ne {}} {
-    fail "[llength $missing] pins of the LEF are not in ${design}_$corner.lib: [some $missing]"
+}
+set wrapper_file [file join $read_dir wrapper.v]
+set channel [open $wrapper_file w]
+puts $channel "// Written by scripts/read_views.tcl: one $design as a macro, every pin on a port"
+puts $channel "module ${design}_wrapper ([join [lsort [dict keys $widths]] {, }]);"
+foreach name [lsort [dict keys $widths]] {
+  lassign [dict get $widths $name] direction index
+  puts $channel [expr {$index < 0 ? "  $direction $name;" : "  $direction \[$index:0\] $name;"}]
+}
+puts $channel "  $design u_block ([join [lmap name [lsort [dict keys $widths]] {string cat . $name ( $name )}] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+read_verilog $wrapper_file
+link_design ${design}_wrapper
+
+# Capture arcs at each corner
+
+# Both clocks run at the tester's 10 ns. scan_en and the resets reach both
+# clocks, and each scan port its own chain's clock (chain 15 on clk_meas).
+# As with the functional arcs below, the ports are timed at the block's
+# pins with no delay outside and propagated clocks.
+if {$mode eq "capture"} {
+  set period 10000
+  create_clock -name clk_core -period $period [get_ports clk_core]
+  create_clock -name clk_meas -period $period [get_ports clk_meas]
+  set_propagated_clock [all_clocks]
+  set_input_transition 20 [all_inputs]
+  set_load 4 [all_outputs]
+
+  set core_scan_in {}
+  set core_scan_out {}
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
   }
-  if {$extra ne {}} {
-    fail "[llength $extra] pins of ${design}_$corner.lib are not in the LEF: [some $extra]"
+  set groups [list \
+    scan_en scan_en {clk_core clk_meas} in \
+    rst_core_n rst_core_n {clk_core clk_meas} in \
+    rst_meas_n rst_meas_n {clk_core clk_meas} in \
+    {scan_in[0:14]} $core_scan_in clk_core in \
+    {scan_in[15]} {scan_in[15]} clk_meas in \
+    {scan_out[0:14]} $core_scan_out clk_core out \
+    {scan_out[15]} {scan_out[15]} clk_meas out]
+  foreach {group names clocks kind} $groups {
+    foreach clock $clocks {
+      if {$kind eq "in"} {
+        set_input_delay 0 -clock $clock -add_delay [get_ports $names]
+      } else {
+        set_output_delay 0 -clock $clock -add_delay [get_ports $names]
+      }
+    }
   }
-  if {$turned ne {}} {
-    fail "[llength $turned] pins have another direction in ${design}_$corner.lib: [some $turned]"
+
+  # Slack of the worst path through the cell's arc, which must end at the
+  # block's pin for an input and start at its clock pin for an output
+  proc capture_slack_ps {name clock kind corner min_max} {
+    if {$kind eq "in"} {
+      set ends [find_timing_paths -from [get_ports $name] -to [get_clocks $clock] -path_delay $min_max -corner $corner]
+      set arc [expr {$min_max eq "max" ? "setup" : "hold"}]
+      set good [expr {$ends ne {} && [get_full_name [[lindex $ends 0] pin]] eq "u_block/$name"}]
+    } else {
+      set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $name] -path_delay $min_max -corner $corner]
+      set arc "clock to output"
+      set good [expr {$ends ne {} && [[lindex $ends 0] is_output_delay]}]
+    }
+    if {!$good} {
+      fail "${::view}_$corner.lib has no $arc arc of $name against $clock"
+    }
+    expr {[[lindex $ends 0] slack] * 1e12}
   }
+
+  say "\nCapture arcs (ps), clocks at 10 ns, inputs at 20 ps slew, outputs into 4 fF, worst port of each group"
+  say [format "%-15s %-8s %-6s %10s %10s" port clock corner setup hold]
+  foreach corner $corners {
+    foreach {group names clocks kind} $groups {
+      if {$kind ne "in"} continue
+      foreach clock $clocks {
+        set setup [tcl::mathfunc::max {*}[lmap name $names {
+          expr {$period - [capture_slack_ps $name $clock $kind $corner max]}
+        }]]
+        set hold [tcl::mathfunc::max {*}[lmap name $names {
+          expr {-[capture_slack_ps $name $clock $kind $corner min]}
+        }]]
+        say [format "%-15s %-8s %-6s %10.1f %10.1f" $group $clock $corner $setup $hold]
+      }
+    }
+  }
+  say [format "%-15s %-8s %-6s %14s %14s" port clock corner clk_to_out_min clk_to_out_max]
+  set latest {}
+  foreach corner $corners {
+    foreach {group names clocks kind} $groups {
+      if {$kind ne "out"} continue
+      set earliest [tcl::mathfunc::min {*}[lmap name $names {capture_slack_ps $name $clocks $kind $corner min}]]
+      dict set latest $corner $group [tcl::mathfunc::max {*}[lmap name $names {
+        expr {$period - [capture_slack_ps $name $clocks $kind $corner max]}
+      }]]
+      say [format "%-15s %-8s %-6s %14.1f %14.1f" $group $clocks $corner $earliest [dict get $latest $corner $group]]
+    }
+  }
+  dict for {group late} [dict get $latest SS] {
+    if {[dict get $latest FF $group] >= $late} {
+      fail "clock to $group is no faster at FF ([dict get $latest FF $group] ps) than at SS ($late ps)"
+    }
+  }
+
+  # The functional views are read only now, since a library read later
+  # takes over the cell's timing at its corner. Each capture arc that the
+  # functional cell lacks would be warned of (STA-1111), as expected.
+  suppress_message STA 1111
+  foreach corner $corners library $libraries {
+    set functional ${design}_$corner
+    read_liberty -corner $corner [file join $view_dir $functional.lib]
+    compare_pins [liberty_pins $functional] $functional.lib [liberty_pins $library] $library.lib
+  }
+  say [format "pins: %d signal pins in %s, the same as in the LEF and the functional views, with the same directions" \
+    [dict size $lef_pins] [join [lmap library $libraries {string cat $library .lib}] { and }]]
+  say "read_views: capture passed"
+  exit
 }
 
 # Pin order file against the abstract
@@ -208,33 +363,6 @@ foreach layer [$tech getLayers] {
   say [format "%-5s %5.1f%% of the outline" $name [expr {100.0 * [dict get $covered $name] / ($width * $height)}]]
 }
 say "other layers: [join [lmap name [dict keys $covered] {expr {[regexp {^M\d$} $name] ? [continue] : $name}}] { }]"
-
-# Wrapper around the block
-set widths {}
-foreach pin $pin_table {
-  lassign $pin name direction
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
-    if {![dict exists $widths $base] || [lindex [dict get $widths $base] 1] < $index} {
-      dict set widths $base [list $direction $index]
-    }
-  } else {
-    dict set widths $name [list $direction -1]
-  }
-}
-set wrapper_file [file join $read_dir wrapper.v]
-set channel [open $wrapper_file w]
-puts $channel "// Written by scripts/read_views.tcl: one $design as a macro, every pin on a port"
-puts $channel "module ${design}_wrapper ([join [lsort [dict keys $widths]] {, }]);"
-foreach name [lsort [dict keys $widths]] {
-  lassign [dict get $widths $name] direction index
-  puts $channel [expr {$index < 0 ? "  $direction $name;" : "  $direction \[$index:0\] $name;"}]
-}
-puts $channel "  $design u_block ([join [lmap name [lsort [dict keys $widths]] {string cat . $name ( $name )}] {, }]);"
-puts $channel "endmodule"
-close $channel
-
-read_verilog $wrapper_file
-link_design ${design}_wrapper
 
 # Router access to every pin, with the block on the track grid
 initialize_floorplan -die_area [list 0 0 [expr {$width + 38.4}] [expr {$height + 38.4}]] \
