@@ -229,3 +229,71 @@ any layout run. P1 to P5 are its findings.
        range of -6.5 to +15 ps, and the macro clock buffers stay on the net
        of the clock gate of each macro's address register.
      - Run r12: macro clock offsets at FF.
+
+Release 1.2
+-----------
+
+The plan for release 1.2, which adds a capture mode with timed test controls
+and spare cells to the 1.1 layout as a drop-in, was read the same way before
+any layout run. Q1 to Q4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - Q1
+     - high
+     - In capture, ``scan_en`` reaches both clocks, and through the bypass
+       each reset pin reaches a synchronizer of the other clock. The shift
+       mode's crossing bound, written from a clock, also takes these port
+       paths with their 3,000 ps input delay and fails by about 2 ns at SS.
+       Clock groups would remove the bound and fail the constrained check.
+     - No clock groups in capture. The 889 ps bound and the dropped hold
+       checks are written from each clock's registers to the other clock.
+       ``scan_en`` and the reset pins carry the test budget against each
+       clock they reach, so their paths keep the tester's 10 ns, and only
+       their hold checks from one clock's edge to the other clock's
+       registers are dropped.
+     - Run r15: the capture constraints timed on a rebuild of 1.1's database
+       by sign-off's timing and crossings checks, with the paths from
+       ``scan_en`` to chain 15 and from ``rst_core_n`` through the clear
+       synchronizer at SS and FF.
+   * - Q2
+     - medium
+     - Spare flops set dont_touch before the clock tree stop the tree
+       builder, so the first run would end at that stage.
+     - Spare gates and tie cells are dont_touch. Spare flops are left free,
+       with their clock pin tied, and every stage keeps them.
+     - Run r16: the tree stage with 1.1's 10,999 and 407 sinks, and the
+       spare view read from the final netlist, which fails on a spare that
+       is missing or rewired.
+   * - Q3
+     - medium
+     - Spares placed after global placement move cells, so the clock tree and
+       the walk that orders the chains change. Patterns made from 1.1's order
+       then fail on 1.2, and the rebuilt check cannot see it because the view
+       is committed afresh.
+     - The chain order is not part of the drop-in. Ports, lengths and the
+       ``clk_meas`` chain stay, the order view is renewed, the run record
+       compares it with 1.1's, and the integration notes tell the chip team
+       to generate the patterns again from it.
+     - Run r17: the chain order against 1.1's, and the scan shift check
+       through every chain.
+   * - Q4
+     - medium
+     - A register added in metal on a plain spare flop stays off every chain,
+       against full scan, and no metal change can mend that. The commonest
+       hold case of 1.1, a D pin fed from a register on another clock leaf,
+       needs delay that only a spare delay cell can give in metal.
+     - Spare flops are the design's scan flop (SDFHx1) with scan enable and
+       scan input tied, so a change can join them to ``scan_en`` and a chain.
+       HB delay cells are part of the spare mix.
+     - Run r17: a trial metal-only change on a scratch copy clocks a spare
+       flop from the nearest leaf and stitches it into a chain. Sign-off's
+       frozen check with the base layers kept and the scan shift check run
+       on it.

@@ -53,14 +53,14 @@ checks, as for every other path between the clocks, and keeps setup at the
 tester's period. It passed every check it ran but slack, which failed by up
 to 15.5 ps on four endpoints, each the first pin a test control reaches:
 
-================================================= ============= ======== ========
-Endpoint                                          From          Hold SS  Hold FF
-================================================= ============= ======== ========
-``u_meas_reset_sync.meta$_DFF_P_/D``              ``rst_meas_n``  -15.5    -14.7
-``u_meas.u_meas_reset_sync.meta$_DFF_P_/D``       ``rst_meas_n``  met      -8.6
-``u_mapper.ta_valid$_SDFF_PP0_/SE``               ``scan_en``     met      -5.8
-``u_core_reset_sync.meta$_DFF_P_/D``              ``rst_core_n``  met      -2.5
-================================================= ============= ======== ========
+================================================= ============== ======== ========
+Endpoint                                          From           Hold SS  Hold FF
+================================================= ============== ======== ========
+``u_meas_reset_sync.meta$_DFF_P_/D``              ``rst_meas_n`` -15.5    -14.7
+``u_meas.u_meas_reset_sync.meta$_DFF_P_/D``       ``rst_meas_n`` met      -8.6
+``u_mapper.ta_valid$_SDFF_PP0_/SE``               ``scan_en``    met      -5.8
+``u_core_reset_sync.meta$_DFF_P_/D``              ``rst_core_n`` met      -2.5
+================================================= ============== ======== ========
 
 These are for the layout to mend (item 2 of the release): the flow now times
 capture in its hold repair and delays each test control at the root of its
@@ -72,14 +72,14 @@ flop next to the root, ``u_mapper.ta_valid``, sees ``scan_en`` first.
 The two paths that the plan asked for, by sign-off's parasitics of the 1.1
 layout, in ps:
 
-================================================= ======= ======== ======= ========
-Path                                              Setup SS Hold SS Setup FF Hold FF
-================================================= ======= ======== ======= ========
-``scan_en`` to chain 15 (``u_meas`` flops' SE)    +6,072.0 +146.7  +6,413.3 +98.6
-``rst_core_n`` through the bypass to the clear    +6,468.1 +214.2  +6,691.5 +104.6
+================================================= ========= ======== ========= ========
+Path                                              Setup SS  Hold SS  Setup FF  Hold FF
+================================================= ========= ======== ========= ========
+``scan_en`` to chain 15 (``u_meas`` flops' SE)    +6,072.0  +146.7   +6,413.3  +98.6
+``rst_core_n`` through the bypass to the clear    +6,468.1  +214.2   +6,691.5  +104.6
 synchronizer ``u_meas.u_core_clear_sync`` on
 ``clk_meas``
-================================================= ======= ======== ======= ========
+================================================= ========= ======== ========= ========
 
 The setup figures are the ``clk_core``-referenced launch into ``clk_meas``,
 which keeps the tester's full period. ``scan_en`` reaches chain 15 through

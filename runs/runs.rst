@@ -7,10 +7,11 @@ tree the clocks are ideal and hold is not judged; after it, hold is the worst
 of SS, TT and FF. Overflow before global routing is the placer's density
 overflow, after it the global router's. DRC is the sign-off router check.
 Area is the standard-cell area inside the core, macros excluded. Runs r04 to
-r10 and r12 to r14 are whole sign-off runs on extracted parasitics; r04 ran
+r10, r12 to r14 and r16 to r19 are whole sign-off runs on extracted
+parasitics, and r15 ran only sign-off's timing and crossings checks; r04 ran
 on back-end scripts that were committed later, in 66190bc. Runs r08 to r10
-each rebuilt the layout of r06 from an empty build folder, byte for byte, and
-r13 and r14 that of r12. Run r11 is a set of back-end trials on 1.0's
+each rebuilt the layout of r06 from an empty build folder, byte for byte,
+r13 and r14 that of r12, and r18 and r19 that of r17. Run r11 is a set of back-end trials on 1.0's
 placement, with sign-off's timing and power checks on some of them; its row
 gives the chosen trial.
 
@@ -45,5 +46,18 @@ r12  990e966 sign-off, PASS   +27.8  0      +6.3  0        0     10,779    relea
 r13  9e086e1 sign-off, PASS   +27.8  0      +6.3  0        0     10,779    release 1.1: release bars, record
                                                                             compared
 r14  9e086e1 sign-off, PASS   +27.8  0      +6.3  0        0     10,779    plain run of release 1.1, record
+                                                                            compared
+r15  990e966 timing and       +27.8  0      -15.5 n/a      n/a   10,779    capture constraints drafted on 1.1's
+     +draft  crossings                                                      layout; cross-clock hold of the test
+                                                                            controls dropped
+r16  working  sign-off, FAIL   +28.5  0      +6.9  2        0     10,886    spares and capture in the flow; clock
+     tree                                                                   arrival off by 11 to 14 ps, extraction
+                                                                            gap traced to the router's extractor
+r17  11c5622 sign-off, PASS   +26.2  0      +6.2  0        0     10,868    release 1.2 record written (29 checks
+                                                                            pass); trials tB to tM on the clock
+                                                                            roots and skew aims
+r18  3a43626 sign-off, PASS   +26.2  0      +6.2  0        0     10,868    release 1.2: release bars, record
+                                                                            compared
+r19  3a43626 sign-off, PASS   +26.2  0      +6.2  0        0     10,868    plain run of release 1.2, record
                                                                             compared
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
