@@ -19,8 +19,8 @@ set_timing_derate -net_delay -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
-# Capture: test mode holds the reset bypass and the clock gates' test enable.
-# scan_en and both reset pins are driven by the tester and timed below.
+# Capture: test mode holds the reset bypass. The clock gates' test enable
+# is scan_en itself, which is timed below with both reset pins.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port drive and load. The driver is an RVT cell, so a tool that reads this
