@@ -32,7 +32,7 @@ TIMING_LIBS := $(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)) $(DRIVER_LIB_FILES)
 
 all: ci
 
-ci: tools model bench synth place layout_check equiv early floorplan_check read_views
+ci: tools model bench synth place layout_check equiv early floorplan_check read_views eco_src eco_bench
 
 # Tools and PDK that the machine provides
 tools:
@@ -92,9 +92,10 @@ REPORT_SCRIPTS := flow/corners.tcl flow/timing.tcl flow/view_lib.tcl flow/view_s
 SCAN_SCRIPTS := flow/scan_common.tcl flow/scan_order.tcl
 SPARE_SCRIPTS := flow/spares.tcl
 TRIAL_SCRIPTS := flow/metal_trial.tcl
+ECO_SCRIPTS := $(wildcard flow/metal_eco*.tcl)
 EXTRACT_SCRIPT := flow/extract.tcl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS) $(REPORT_SCRIPTS) $(SCAN_SCRIPTS) $(SPARE_SCRIPTS) $(TRIAL_SCRIPTS) \
-  $(EXTRACT_SCRIPT),\
+  $(ECO_SCRIPTS) $(EXTRACT_SCRIPT),\
   $(wildcard flow/*)) $(SDC_FILE) tools/tools.mk
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -333,9 +334,10 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/floorplan_check.sha
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_place.def
 	touch $@
 
-# Sign-off. From a clean checkout this builds every stage to GDS and the
-# hand-off views, runs the sign-off command over the whole configuration
-# and then the project's own checks, and fails if either part failed. A
+# Sign-off. From a clean checkout this builds every stage of 1.2 to GDS and
+# the hand-off views, then the patched copy, the ECO's layout and the views
+# of 1.3. It runs the sign-off command over both configurations and then the
+# project's own checks on both layouts, and fails if any part failed. A
 # whole run takes tens of GB, so nothing else heavy should run beside it.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 OWN_CHECKS := scripts/check_scan_shift.py scripts/check_reset_x.py scripts/check_clock_skew.py \
@@ -344,11 +346,14 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_COMMON := scripts/cells.py tools/simulate.sh tools/tools.mk
 SIGNOFF_FLAGS ?=
 
-signoff: views
-	rm -f $(SIGNOFF_OUT).failed
+signoff: views eco_views eco_equiv
+	rm -f $(SIGNOFF_OUT).failed $(ECO_SIGNOFF_OUT).failed
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
-	$(MAKE) --no-print-directory -k own_checks
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	  || touch $(ECO_SIGNOFF_OUT).failed
+	$(MAKE) --no-print-directory -k own_checks eco_own_checks
 	test ! -e $(SIGNOFF_OUT).failed
+	test ! -e $(ECO_SIGNOFF_OUT).failed
 
 own_checks: $(foreach script,$(OWN_CHECKS),$(CHECK_DIR)/$(basename $(notdir $(script))).ok)
 
@@ -420,8 +425,8 @@ $(REPORT_DIR)/hold_buffers.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v
 	  --work $(REPORT_DIR)/hold_buffers --threads $(THREADS) > $@.new
 	mv $@.new $@
 
-$(REPORT_DIR)/hold_estimate.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v scripts/hold_estimate.py \
-  scripts/hold_buffers.py scripts/timing_figures.py
+$(REPORT_DIR)/hold_estimate.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/timing_FF.rpt \
+  scripts/hold_estimate.py scripts/hold_buffers.py scripts/timing_figures.py
 	mkdir -p $(@D)
 	python3 scripts/hold_estimate.py --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_OUT) > $@.new
 	mv $@.new $@
@@ -475,6 +480,8 @@ metal_trial_checks: $(METAL_TRIAL_DIR)/metal_trial.def $(METAL_TRIAL_DIR)/metal_
 	  --threads $(THREADS) || touch $(METAL_TRIAL_DIR)/checks.failed
 	test ! -e $(METAL_TRIAL_DIR)/checks.failed
 
+include eco/eco.mk
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/model $(BUILD)/signoff/bench* $(BUILD)/signoff/early* \
-	  $(VIEW_DIR) $(CHECK_DIR) $(SIGNOFF_OUT)
+	  $(VIEW_DIR) $(CHECK_DIR) $(SIGNOFF_OUT) $(ECO_DIR) $(ECO_SIGNOFF_OUT)
