@@ -14,3 +14,18 @@ srstx,setup_slack_ns,0.026201
 srstx,synth_cells,69621
 srstx,timed_endpoints,83963
 srstx,wire_length_um,351773
+srstx_eco,bench_latency_cycles,32
+srstx_eco,bench_symbol_cycles,204
+srstx_eco,cell_area_um2,10867.6
+srstx_eco,core_area_um2,27191.1
+srstx_eco,die_area_um2,28665.4
+srstx_eco,excepted_endpoints,13383
+srstx_eco,exceptions,23
+srstx_eco,hold_slack_ns,0.006237
+srstx_eco,max_delays_ns,0.889
+srstx_eco,period_ns,0.889
+srstx_eco,power_mw,55.6082
+srstx_eco,setup_slack_ns,0.026201
+srstx_eco,synth_cells,69496
+srstx_eco,timed_endpoints,83963
+srstx_eco,wire_length_um,352114
