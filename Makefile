@@ -32,7 +32,8 @@ TIMING_LIBS := $(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)) $(DRIVER_LIB_FILES)
 
 all: ci
 
-ci: tools model bench synth place layout_check equiv early floorplan_check read_views eco_src eco_bench
+ci: tools model bench synth place layout_check equiv early floorplan_check read_views eco_src eco_bench \
+  eco_read_views
 
 # Tools and PDK that the machine provides
 tools:
