@@ -297,3 +297,84 @@ any layout run. Q1 to Q4 are its findings.
        flop from the nearest leaf and stitches it into a chain. Sign-off's
        frozen check with the base layers kept and the scan shift check run
        on it.
+
+Release 1.3
+-----------
+
+The plan for release 1.3, which drops measurement reports that carry no
+valid measurement and makes that change in metal alone on the spare cells
+of 1.2's layout, was read the same way before the change was made. E1 to E5
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - E1
+     - high
+     - The base configuration's rebuilt check holds ``views/`` to the views
+       built from 1.2's layout. 1.3's views committed there fail the base
+       release run, and leaving them out hands 1.2's views off for 1.3. The
+       spare view's script also fails on every spare whose inputs have left
+       its cluster's tie net, so it cannot describe the ECO's layout.
+     - 1.3's views are built from the ECO's database into a folder of their
+       own and committed in ``eco/views``, which only the ECO's configuration
+       compares. The ECO's spare view comes from a script that reads the
+       stage's list of used spares. ``views/`` and its scripts stay 1.2's.
+     - Runs r21 and r22: the rebuilt item of both configurations, and the
+       read-back of ``eco/views``.
+   * - E2
+     - medium
+     - A list of held layers drawn from the result ("above the highest layer
+       that changed") passes whatever the router did. Rerouting the tapped
+       port nets in full, old loads included, can change their upper
+       segments, so the reuse of the upper masks is never tested.
+     - The held layers (V5 and M6 to M9) are fixed in the ECO's
+       configuration before the run. The changed nets are routed up to M5
+       with every other net held as fixed shapes, in a scratch session of
+       their own, and only their wiring is taken into the layout.
+     - Run r20: the frozen item with the fixed list, and the count of
+       rerouted nets against the 43 planned.
+   * - E3
+     - medium
+     - The measurement inputs' slack ends at the port registers, which the
+       change does not touch. The new logic feeds the FIFO write, whose
+       loads are the eight entry clock gates' enables, the write pointers
+       and ``meas_ready``, and the tapped nets reach 144 entry D pins and
+       the scan inputs of the next flops. None of those would be reported.
+     - Setup at SS and hold at FF in every mode are reported for those
+       endpoints on 1.2 and 1.3 from sign-off's own tables. Hold there may
+       be repaired only with spare delay cells.
+     - Run r20: the endpoint table (``make eco_reports``), before and after.
+   * - E4
+     - medium
+     - Sign-off draws its mutants from the expressions' text, so mutants of
+       the new qualifier (a condition removed, 1008 taken as 1007, another
+       code for no detection) never run unless they happen to be drawn, and
+       the draw on the edited expression differs from 1.2's.
+     - Each of those mutants is a fault of the ECO's configuration that
+       plants it in the patched copy and must fail the bench. The drawn
+       mutants are held to sign-off's own bars.
+     - Runs r20 and r21: the faults item of the ECO's configuration.
+   * - E5
+     - medium
+     - The chain order is unchanged, but the capture response of the FIFO
+       write's cone (pointers, Gray pointer, ``meas_ready``, entry clock
+       gates) is not. A 1.2 pattern that loads ``port_id_q[9:4]`` with ones
+       or ``port_rsrp_q`` with 0x800 fails on a good die.
+     - The integration notes tell the chip team to generate the patterns
+       again from the 1.3 netlist, though the chain order is 1.2's. The scan
+       shift and four-state reset checks run on the ECO's netlist.
+     - Runs r20 and r21: both checks on the ECO's netlist within
+       ``make signoff``.
+
+New cases come as new builders after the existing ones, because a report
+added inside an existing builder shifts its random draws and every later
+word of that case. The ECO's configuration cannot include the base one,
+because included files cannot override ``[files]``, so its modes,
+crossings, allowances, scan insertion and supply sources are copies.

@@ -145,6 +145,15 @@ Bits             Field
 A report is applied to the enabled cell slot that holds its physical cell id,
 the lowest slot if several do. A report that matches no enabled slot is dropped.
 
+From release 1.3, a cell report that carries no valid measurement is accepted
+and dropped as a report of another type is. That is a report whose RSRP is
+-2048 (0x800), which the searcher sends for a cell that it did not detect, or
+whose physical cell id is above 1007, which no NR cell has. Such a report
+leaves ``meas_ready`` as it is and reaches neither the FIFO nor any cell slot,
+so it changes no filtered RSRP, pathloss, offset, drift or history word, even
+where a slot holds that cell id. RSRP -2047 and cell id 1007 are applied as
+before. Release 1.2 applied both kinds like any other cell report.
+
 Symbol generation
 -----------------
 

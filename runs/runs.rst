@@ -11,7 +11,10 @@ r10, r12 to r14 and r16 to r19 are whole sign-off runs on extracted
 parasitics, and r15 ran only sign-off's timing and crossings checks; r04 ran
 on back-end scripts that were committed later, in 66190bc. Runs r08 to r10
 each rebuilt the layout of r06 from an empty build folder, byte for byte,
-r13 and r14 that of r12, and r18 and r19 that of r17. Run r11 is a set of back-end trials on 1.0's
+r13 and r14 that of r12, and r18 and r19 that of r17. Runs r20 to r22 are
+the metal-only change of release 1.3 on 1.2's layout, whose row figures are
+the ECO configuration's; r21 rebuilt both r17's and r20's final DEFs from an
+empty build folder, byte for byte, and r22 ran on r20's build. Run r11 is a set of back-end trials on 1.0's
 placement, with sign-off's timing and power checks on some of them; its row
 gives the chosen trial.
 
@@ -60,4 +63,11 @@ r18  3a43626 sign-off, PASS   +26.2  0      +6.2  0        0     10,868    relea
                                                                             compared
 r19  3a43626 sign-off, PASS   +26.2  0      +6.2  0        0     10,868    plain run of release 1.2, record
                                                                             compared
+r20  925b5d3 sign-off, PASS   +26.2  0      +6.2  0        0     10,868    release 1.3 in metal: ECO record
+                                                                            written (31 checks pass), 41 nets
+                                                                            rerouted, no cell changed
+r21  dace4ba sign-off, PASS   +26.2  0      +6.2  0        0     10,868    release 1.3: both configurations
+                                                                            with the release bars
+r22  dace4ba sign-off, PASS   +26.2  0      +6.2  0        0     10,868    plain run of release 1.3, both
+                                                                            records compared
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
