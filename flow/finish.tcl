@@ -1,5 +1,6 @@
 # Finishing
 source flow/corners.tcl
+source flow/route_check.tcl
 
 read_db [layout_file 8_eco.odb]
 set block [ord::get_db_block]
@@ -105,14 +106,7 @@ global_connect
 check_placement -verbose
 
 # Final checks: router rules, antennas and both supplies
-set drc_report [layout_file finish_drc.rpt]
-drt::check_drc -output_file $drc_report
-set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$violations > 0} {
-  error "$violations routing rule violations, see $drc_report"
-}
+check_route_rules [layout_file finish_drc.rpt]
 
 set antennas [check_antennas -report_file [layout_file finish_antenna.rpt]]
 if {$antennas > 0} {

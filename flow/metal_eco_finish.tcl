@@ -1,5 +1,6 @@
 # Final layout of the 1.3 change, checked and written as database, DEF and netlist
 source flow/load.tcl
+source flow/route_check.tcl
 
 read_def [layout_file eco_spliced.def]
 set block [ord::get_db_block]
@@ -62,14 +63,7 @@ close $channel
 puts "dont_touch set again on $flagged objects"
 
 # Router rules on the whole layout, as at finishing
-set drc_report [layout_file eco_check_drc.rpt]
-drt::check_drc -output_file $drc_report
-set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$violations > 0} {
-  error "$violations routing rule violations, see $drc_report"
-}
+check_route_rules [layout_file eco_check_drc.rpt]
 
 set antennas [check_antennas -report_file [layout_file eco_antenna.rpt]]
 if {$antennas > 0} {

@@ -1,6 +1,7 @@
 # Trial metal-only change on a copy of the routed layout
 source flow/corners.tcl
 source flow/scan_common.tcl
+source flow/route_check.tcl
 
 read_db $::env(METAL_TRIAL_START)
 set ::clock_tree_built 1
@@ -191,14 +192,7 @@ puts [format "  D from %s/Y" [$gate getName]]
 puts "  [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
 
 # Router rules on the whole layout, as at finishing
-set drc_report [layout_file metal_trial_check_drc.rpt]
-drt::check_drc -output_file $drc_report
-set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$violations > 0} {
-  error "$violations routing rule violations, see $drc_report"
-}
+check_route_rules [layout_file metal_trial_check_drc.rpt]
 
 write_db [layout_file metal_trial.odb]
 write_def [layout_file metal_trial.def]
