@@ -19,22 +19,65 @@ VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 # and leaving them out raises the share, since none of them is SLVT.
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP", "ENDCAP", "CORE ANTENNACELL")
 
+# Flops and latches, by the kit's cell names
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
+UNIT = re.compile(r"^([^./]+)[./]")
+
+
+def unit_of(name, top):
+    """First level of an instance's name; the top's own cells count under the top."""
+    match = UNIT.match(name.replace("\\", ""))
+    return match.group(1) if match else top
+
+
+def unit_table(instances, lef, top):
+    """SLVT cells and SLVT registers by unit, as an RST table."""
+    rows = {}
+    for name, master in instances.items():
+        suffix = VT_SUFFIX.search(master)
+        kind = lef.get(master, {}).get("class", "")
+        if not suffix or not kind.startswith("CORE") or kind in PHYSICAL_CLASSES:
+            continue
+        row = rows.setdefault(unit_of(name, top), Counter())
+        row["cells"] += 1
+        sequential = bool(SEQUENTIAL.match(master))
+        row["registers"] += sequential
+        if suffix.group(1) == "SL":
+            row["slvt"] += 1
+            row["slvt_registers"] += sequential
+    total = Counter()
+    for row in rows.values():
+        total.update(row)
+    header = ("Unit", "Cells", "SLVT", "Share", "Registers", "SLVT registers")
+    lines = [(unit, row["cells"], row["slvt"], f"{100.0 * row['slvt'] / row['cells']:.1f}%", row["registers"],
+              row["slvt_registers"]) for unit, row in sorted(rows.items())]
+    if total["cells"]:
+        lines.append(("total", total["cells"], total["slvt"], f"{100.0 * total['slvt'] / total['cells']:.1f}%",
+                      total["registers"], total["slvt_registers"]))
+    widths = [max(len(str(item)) for item in column) for column in zip(header, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(f"{item:<{width}}" for item, width in zip(header, widths)), rule]
+    text += ["  ".join(f"{str(item):<{width}}" for item, width in zip(line, widths)) for line in lines]
+    return "\n".join(text + [rule])
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--def", dest="def_file", type=Path, help="placed or final DEF")
     source.add_argument("--netlist", type=Path, help="gate-level netlist")
+    parser.add_argument("--top", default="srstx", help="unit of the top's own cells")
     args = parser.parse_args()
 
     settings = make_settings(["SC_LEF", "ADDITIONAL_LEFS"])
     lef = read_lef_masters(existing(settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split()))
     if args.def_file:
         path = existing([args.def_file])[0]
-        masters = Counter(def_components(path).values())
+        instances = def_components(path)
     else:
         path = existing([args.netlist])[0]
-        masters = Counter(master for master, _ in read_netlist(path).instances.values())
+        instances = {name: master for name, (master, _) in read_netlist(path).instances.items()}
+    masters = Counter(instances.values())
 
     by_vt = Counter()
     physical = Counter()
@@ -64,6 +107,10 @@ def main():
     if physical and cells:
         print(f"SLVT share with fill, decap and tap cells counted: "
               f"{100.0 * by_vt['SLVT'] / (cells + sum(physical.values())):.1f}%")
+
+    print()
+    print(unit_table(instances, lef, args.top))
+    print()
 
     faults = []
     if unknown:
