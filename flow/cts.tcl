@@ -203,6 +203,81 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# Early sinks. A register named in CTS_EARLY_SINKS, with a count of levels,
+# leaves its leaf and hangs that many buffers higher in the tree, so that
+# its edge comes earlier. This is useful skew on a named path, and the run
+# record reports each one's offset.
+if {[info exists ::env(CTS_EARLY_SINKS)]} {
+  foreach {name levels} $::env(CTS_EARLY_SINKS) {
+    set register [$block findInst $name]
+    if {$register eq "NULL"} {
+      error "early sink $name not found"
+    }
+    set clock_pin [$register findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set net $leaf
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [driving_inst $net]
+      if {$driver eq {} || ![is_buffer $driver]} {
+        error "early sink $name: no buffer $levels levels above [$leaf getName]"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "Early sink $name: from [$leaf getName] to [$net getName], $levels levels up"
+  }
+}
+
+# Clock of a tree net, traced up through buffers and clock gates
+proc clock_of {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driving_inst $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Gated leaves. In a clock named in CTS_LEAF_BYPASS, the buffer below each
+# clock gate drives the registers of its branch itself, and the branch's
+# leaf buffers are taken out. The last repair puts the time back ahead of
+# the root if the clock then comes early against 1.0.
+if {[info exists ::env(CTS_LEAF_BYPASS)]} {
+  set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  foreach gate $gates {
+    if {[lsearch -exact $::env(CTS_LEAF_BYPASS) [clock_of [[$gate findITerm CLK] getNet]]] < 0} {
+      continue
+    }
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      continue
+    }
+    set top [[lindex $loads 0] getInst]
+    set branch [[$top findITerm Y] getNet]
+    set leaves [lmap iterm [input_loads $branch] {expr {[is_buffer [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
+    set count 0
+    foreach leaf $leaves {
+      set below [[$leaf findITerm Y] getNet]
+      foreach iterm [input_loads $below] {
+        $iterm disconnect
+        $iterm connect $branch
+        incr count
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $below
+    }
+    puts "Branch of [$gate getName]: [llength $leaves] leaves taken out, $count registers on [$top getName]"
+  }
+}
+
 # Timing with the built tree. The constraints are read again so that port
 # budgets count from the mean arrival of the tree.
 set ::clock_tree_built 1
