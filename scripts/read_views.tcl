@@ -384,7 +384,7 @@ say "\nRouter access: every pin reached, block at (19.2, 19.2) um"
 # outside, so a setup or hold figure is the Liberty's own constraint and
 # the clock to output is its own arc. The clocks are propagated, since with
 # ideal clocks the reader takes the block's clock insertion out again.
-create_clock -name clk_core -period 889 [get_ports clk_core]
+create_clock -name clk_core -period $::env(READ_VIEWS_CORE_PERIOD) [get_ports clk_core]
 create_clock -name clk_meas -period 2034.5 [get_ports clk_meas]
 set_propagated_clock [all_clocks]
 set_input_transition 20 [all_inputs]
