@@ -463,7 +463,7 @@ $(REPORT_DIR)/clock_tree.rst: $(LAYOUT_DIR)/final.v scripts/clock_tree.py script
 $(REPORT_DIR)/power_parts.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v scripts/power_parts.py \
   scripts/clock_tree.py scripts/hold_buffers.py $(CONFIG)
 	mkdir -p $(@D)
-	python3 scripts/power_parts.py --signoff-dir $(SIGNOFF_OUT) --netlist $(LAYOUT_DIR)/final.v > $@.new
+	python3 scripts/power_parts.py --signoff-dir $(SIGNOFF_OUT) --netlist $(LAYOUT_DIR)/final.v --config $(CONFIG) > $@.new
 	mv $@.new $@
 
 $(REPORT_DIR)/scan_chains.rst: $(VIEW_DIR)/$(DESIGN)_scan.tsv

@@ -186,3 +186,7 @@ built = "$build/grade/views/srstx_scan.tsv"
 [[rebuilt]]
 committed = "grade/views/srstx_spares.tsv"
 built = "$build/grade/views/srstx_spares.tsv"
+
+[[rebuilt]]
+committed = "grade/views/srstx.v"
+built = "$build/grade/views/srstx.v"
