@@ -395,7 +395,7 @@ $(CHECK_DIR)/check_clock_skew.ok: $(LAYOUT_DIR)/9_finish.odb $(LAYOUT_DIR)/final
   scripts/check_clock_skew.tcl $(CHECK_COMMON)
 	mkdir -p $(@D)
 	python3 scripts/check_clock_skew.py --db $< --spef $(LAYOUT_DIR)/final_SS.spef \
-	  --work $(CHECK_DIR)/clock_skew --threads $(THREADS)
+	  $(if $(CTS_EARLY_SINKS),--early-sinks '$(CTS_EARLY_SINKS)') --work $(CHECK_DIR)/clock_skew --threads $(THREADS)
 	touch $@
 
 $(CHECK_DIR)/check_slvt.ok: $(LAYOUT_DIR)/final.def scripts/check_slvt.py

@@ -75,6 +75,9 @@ def main():
     parser.add_argument("--work", type=Path, help="folder for logs and arrivals")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each corner")
+    parser.add_argument("--early-sinks", default="", help="registers hung higher in the tree on purpose, as the "
+                        "flow's list of name and levels; their offsets are reported apart, and the skew is given "
+                        "without them as well")
     args = parser.parse_args()
     existing([args.db])
     work = (args.work or args.db.parent / "clock_skew").resolve()
@@ -84,8 +87,10 @@ def main():
     router = make_settings(["LAYOUT_TOOL"], (CONFIG, TOOLS_MAKE), [f"THREADS={args.threads}"])["LAYOUT_TOOL"]
     router = shlex.split(router)
 
+    early_names = args.early_sinks.split()[0::2]
     faults = []
     rows = []
+    offsets = []
     for corner in CORNERS:
         sinks = run_corner(corner, args, settings, router, work)
         registers = [sink for sink in sinks if sink["kind"] == "register"]
@@ -98,6 +103,13 @@ def main():
         untreed = [sink for sink in registers if sink["depth"] < 1]
         depths = [sink["depth"] for sink in registers]
         rows.append((corner, len(registers), min(arrivals), mean, max(arrivals), skew, min(depths), max(depths)))
+        others = [sink["arrival"] for sink in registers if sink["pin"].rsplit("/", 1)[0] not in early_names]
+        for name in early_names:
+            found = [sink for sink in registers if sink["pin"].rsplit("/", 1)[0] == name]
+            if not found:
+                faults.append(f"{corner}: early sink {name} is not a register of clk_core")
+                continue
+            offsets.append((corner, name, found[0]["arrival"] - mean, max(others) - min(others)))
 
         if untreed:
             faults.append(f"{corner}: {len(untreed)} registers have no buffer between clk_core and their clock pin "
@@ -111,6 +123,8 @@ def main():
     print("corner  registers  insertion min / mean / max  skew  tree depth")
     for corner, count, low, mean, high, skew, shallow, deep in rows:
         print(f"{corner:6}  {count:>9}  {low:>9.1f} {mean:>6.1f} {high:>6.1f} ps  {skew:>4.1f}  {shallow:>4} to {deep}")
+    for corner, name, offset, skew in offsets:
+        print(f"{corner:6}  early sink {name} {offset:+.1f} ps from the mean; skew of the other registers {skew:.1f}")
     for fault in faults:
         print(f"FAIL {fault}")
     verdict = "FAIL" if faults else "PASS"
