@@ -8,6 +8,7 @@ from collections import Counter
 from pathlib import Path
 
 from cells import CheckError, def_components, existing, make_settings, read_lef_masters, read_netlist
+from timing_figures import table
 
 # The specification allows SLVT for at most 32% of the cells.
 SLVT_LIMIT_PCT = 32.0
@@ -54,11 +55,7 @@ def unit_table(instances, lef, top):
     if total["cells"]:
         lines.append(("total", total["cells"], total["slvt"], f"{100.0 * total['slvt'] / total['cells']:.1f}%",
                       total["registers"], total["slvt_registers"]))
-    widths = [max(len(str(item)) for item in column) for column in zip(header, *lines)]
-    rule = "  ".join("=" * width for width in widths)
-    text = [rule, "  ".join(f"{item:<{width}}" for item, width in zip(header, widths)), rule]
-    text += ["  ".join(f"{str(item):<{width}}" for item, width in zip(line, widths)) for line in lines]
-    return "\n".join(text + [rule])
+    return table(header, lines)
 
 
 def main():
