@@ -26,3 +26,8 @@ export CTS_EARLY_SINKS = u_core_reset_sync.meta$$_DFF_P_ 2
 # at SS. Moving the root a third of the way in place of 60% left FF 4.9 ps
 # late, and a buffer at the pin 9.3 ps late.
 export CTS_LEAF_BYPASS = clk_meas
+
+# Hold uncertainty at the macros' clock pins in ps, 2 ps over 1.2's. On the
+# first grade layout sign-off read a macro write-data pin 2.1 ps below the
+# flow's extraction (+9.8 ps against +11.9), under the +10 ps target.
+export MACRO_HOLD_UNCERTAINTY = 14
