@@ -354,25 +354,27 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/floorplan_check.sha
 # Sign-off. From a clean checkout this builds every stage of 1.2 to GDS and
 # the hand-off views, then the patched copy, the ECO's layout and the views
 # of 1.3, and the 1,200 MHz grade's layout and views. It runs the sign-off
-# command over the three configurations side by side, each with its own log
-# next to its output, then the project's own checks on the three layouts,
-# and fails if any part failed. A whole run takes tens of GB, so nothing
-# else heavy should run beside it.
+# command over the three configurations, SIGNOFF_JOBS at a time, each with
+# its own log next to its output, then the project's own checks on the three
+# layouts, and fails if any part failed. A whole run takes tens of GB, so
+# nothing else heavy should run beside it.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 OWN_CHECKS := scripts/check_scan_shift.py scripts/check_reset_x.py scripts/check_clock_skew.py \
   scripts/check_slvt.py scripts/check_utilization.py
 CHECK_DIR := $(BUILD)/checks
 CHECK_COMMON := scripts/cells.py tools/simulate.sh tools/tools.mk
 SIGNOFF_FLAGS ?=
+# Sign-off runs side by side. Each takes 10 to 15 GB at its peak, and four
+# at once ran out of the machine's 47 GB.
+SIGNOFF_JOBS ?= 2
 
 signoff: views eco_views eco_equiv grade_views grade_equiv
 	rm -f $(SIGNOFF_OUT).failed $(ECO_SIGNOFF_OUT).failed $(GRADE_SIGNOFF_OUT).failed
 	mkdir -p $(BUILD)/signoff
-	for run in $(CONFIG):$(SIGNOFF_OUT) $(ECO_CONFIG):$(ECO_SIGNOFF_OUT) $(GRADE_CONFIG):$(GRADE_SIGNOFF_OUT); do \
-	  config=$${run%%:*}; out=$${run#*:}; \
-	  { signoff run $$config -D build=$(SIGNOFF_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 \
-	    || touch $$out.failed; } & \
-	done; wait
+	printf '%s\n' $(GRADE_CONFIG):$(GRADE_SIGNOFF_OUT) $(CONFIG):$(SIGNOFF_OUT) $(ECO_CONFIG):$(ECO_SIGNOFF_OUT) \
+	  | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'config=$${1%%:*}; out=$${1#*:}; \
+	    signoff run $$config -D build=$(SIGNOFF_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 \
+	    || touch $$out.failed' run RUN
 	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log
 	$(MAKE) --no-print-directory -k own_checks eco_own_checks grade_checks
 	test ! -e $(SIGNOFF_OUT).failed
