@@ -378,3 +378,102 @@ added inside an existing builder shifts its random draws and every later
 word of that case. The ECO's configuration cannot include the base one,
 because included files cannot override ``[files]``, so its modes,
 crossings, allowances, scan insertion and supply sources are copies.
+
+Release 1.4
+-----------
+
+The plan for release 1.4, a 1,200 MHz speed grade of release 1.3 laid out
+anew in 1.2's place, was read the same way against the records of 1.2 and
+1.3 (runs r17 and r20), their constraints, design files, sign-off
+configurations and flow settings, before the grade's constraints and
+settings were written. G1 to G5 are its findings. The grade's record run
+below are r23 (record), r28 (plain run of the final layout, record
+compared) and r27 (release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - G1
+     - high
+     - The grade's limits bound every maximum delay to 833.3 ps and name no
+       mode, so the bound holds in shift too. 1.2's shift constraints keep
+       both crossing bounds at 889 ps, and they are live there, since the
+       worst shift setup path (a FIFO word into the tracker, +661.8 ps in
+       run r17) runs under one. The grade's sdc item would fail. Editing
+       1.2's shift file instead changes the shift SDC views of 1.2 and 1.3,
+       which their release runs rebuild and compare.
+     - The grade has its own constraints in all three modes, written from
+       1.2's by ``scripts/grade_sdc.py`` with the core period and every
+       crossing and reset bound at 833.3 ps and the port budgets in ps. The
+       script fails on a period or bound of 889 ps left anywhere, and CI
+       checks the committed files against it. 1.2's files stay as they are.
+     - Release run: the grade's sdc item in shift, and the rebuilt items of
+       ``srstx`` and ``srstx_eco``.
+   * - G2
+     - high
+     - The chip's clock tree is balanced to the mean arrival of 1.0, and
+       the port budgets count from the block's own mean, so sign-off passes
+       a grade whose clocks come late while the chip fails. ``clk_core``
+       6.9 ps after 1.0's at FF takes the hold of ``cmd_data`` from +6.2 ps
+       to about -0.7 ps, and ``clk_meas`` 12 ps late takes the measurement
+       inputs from +7.0 ps to about -5 ps (1.2's slacks, run r17).
+     - Each clock's mean arrival stays within 5 ps of 1.0's at SS, TT and
+       FF (``clk_core`` 262.9, 198.1 and 161.5 ps, ``clk_meas`` 130.4, 93.8
+       and 73.5 ps), with no exception.
+     - Runs r23 and r28: sign-off's mean arrival per clock and corner against
+       1.0's, with the port hold slacks at FF beside them.
+   * - G3
+     - medium
+     - ``eco/design.json`` gives ``clk_core`` 0.889 ns, and sign-off passes
+       that period to every bench run. Taken for the grade, the workload
+       runs at 889 ps, and the power check, which needs the busiest clock
+       within 1% of the SDC's period, fails (6.7% off). Had it passed, power
+       would read about 3.7 mW low.
+     - The grade has its own design file, ``grade/design.json``, 1.3's with
+       ``clk_core`` at 0.8333 ns.
+     - Release run: the grade's power item with the period read from its
+       log, and the bench and the four faults at 0.8333 ns.
+   * - G4
+     - medium
+     - 1.2's power split scaled by the clock gives about 59.25 mW. An SLVT
+       flop draws about 0.97 uW more than an LVT one at 1,200 MHz, so a
+       target of 60.0 mW leaves room for only about 770 of them. The
+       Vt-recovery stage, common to both products, returns cells to LVT
+       only while the worst setup slack stays over 1.2's margin of 26 ps,
+       so at a +10 ps setup target it returns none.
+     - Power target 60.5 mW, with the power by part read against 1.2's
+       scaled by the clock. The grade's Vt-recovery margin is its setup
+       target plus 1 ps (11 ps), as 1.2's 26 ps is for +25 ps. SLVT flops
+       are counted.
+     - Release run: sign-off's power, the power by part, and the SLVT share
+       and SLVT flops by unit on the final layout
+       (``scripts/check_slvt.py``).
+   * - G5
+     - medium
+     - The plan took 45 ps as the tree builder's skew aim. The aim of 30 ps
+       (``CTS_MAX_SKEW``) came out about 10 ps higher after routing in 1.2
+       (40.3 ps, run r17), so an aim of 45 ps lands near 55 ps. That fails
+       the grade's 45 ps target and adds leaf offset to a worst path that
+       already loses 37.6 ps to it.
+     - The aim stays at 30 ps and 45 ps is the target. Useful skew is used
+       only on named paths, and each is reported.
+     - Runs r27 and r28: own skew check at SS, and the launch and capture offsets
+       of the worst setup paths.
+
+The locked limits now hold the grade's, so clean checkouts of 1.2 and 1.3
+fail sign-off's lock item, as those of 1.0 and 1.1 already do, while their
+layouts still rebuild from them. The grade needs its own rows in the run
+table, so a ``--record`` run of the grade is committed before its release
+run. At 833.3 ps the rule that keeps 30 ps of setup slack on the functional
+reset bound takes out the HB1 at the root of ``rst_core_n``, which held most
+of its capture hold at FF, so the bound and that hold are both reported. The
+netlist of 1.3 starts at 52.24% utilization against 53% +/- 1, which leaves
+the grade's synthesis about 480 um² of growth in the fixed outline. No script
+reported the SLVT share by unit, and ``scripts/check_slvt.py`` now prints it
+with the SLVT flops of each unit.

@@ -18,7 +18,7 @@ place on a rising edge at which valid and ready are both high.
 ============================ ===== ===== ========= =====================================================
 Port                         Dir   Width Clock     Meaning
 ============================ ===== ===== ========= =====================================================
-``clk_core``                 in    1               1.125 GHz core clock
+``clk_core``                 in    1               core clock, 1,125 MHz or 1,200 MHz by product
 ``rst_core_n``               in    1               core reset, active low
 ``cmd_valid``                in    1     clk_core  command word valid
 ``cmd_data``                 in    64    clk_core  command word
@@ -39,6 +39,10 @@ Port                         Dir   Width Clock     Meaning
 ``scan_in``                  in    16    both      scan chain inputs
 ``scan_out``                 out   16    both      scan chain outputs
 ============================ ===== ===== ========= =====================================================
+
+``clk_core`` runs at 1,125 MHz (889 ps) in releases 1.2 and 1.3 and at
+1,200 MHz (833.3 ps) in the 1.4 grade. ``clk_meas`` runs at 491.52 MHz in
+all of them. Nothing else on this page differs between the two products.
 
 In functional operation ``scan_en`` and ``test_mode`` are low. The scan ports
 are described in the specification (Test).

@@ -14,7 +14,11 @@ each rebuilt the layout of r06 from an empty build folder, byte for byte,
 r13 and r14 that of r12, and r18 and r19 that of r17. Runs r20 to r22 are
 the metal-only change of release 1.3 on 1.2's layout, whose row figures are
 the ECO configuration's; r21 rebuilt both r17's and r20's final DEFs from an
-empty build folder, byte for byte, and r22 ran on r20's build. Run r11 is a set of back-end trials on 1.0's
+empty build folder, byte for byte, and r22 ran on r20's build. Runs r23
+to r28 are the 1,200 MHz grade, whose row figures are the grade
+configuration's; r24 to r26 were stopped or killed, and r27 rebuilt r17's
+and r20's final DEFs byte for byte and the grade's layout from an empty
+build folder. Run r11 is a set of back-end trials on 1.0's
 placement, with sign-off's timing and power checks on some of them; its row
 gives the chosen trial.
 
@@ -70,4 +74,19 @@ r21  dace4ba sign-off, PASS   +26.2  0      +6.2  0        0     10,868    relea
                                                                             with the release bars
 r22  dace4ba sign-off, PASS   +26.2  0      +6.2  0        0     10,868    plain run of release 1.3, both
                                                                             records compared
+r23  79ae48c sign-off, PASS   +11.2  0      +6.5  0        0     11,324    grade record written (31 checks pass);
+                                                                            macro-input hold +9.8 at FF, so the
+                                                                            macros' hold uncertainty in the flow
+                                                                            went from 12 to 14 ps
+r24  9cc0760 sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       release rehearsal stopped: four sign-off
+     stopped                                                                runs at once ran out of memory; two at
+                                                                            a time from then on
+r25  9cc0760 sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       plain run of r23's layout, stopped
+     stopped
+r26  ee65196 sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       record run of the final grade layout,
+     killed                                                                 killed with r24; r23's record stands
+r27  bbdf248 sign-off, PASS   +11.1  0      +6.1  0        0     11,325    release 1.4: the three configurations
+                                                                            with the release bars
+r28  bbdf248 sign-off, PASS   +11.1  0      +6.1  0        0     11,325    plain run of the grade's final layout,
+                                                                            record compared
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
