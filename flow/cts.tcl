@@ -163,6 +163,69 @@ proc register_of {iterm} {
   return $inst
 }
 
+# Macro clocked through a gate of its own (CTS_MACRO_OWN_GATE). The gate
+# that drove the macro's pin before the tree keeps the macro's clock, and
+# the buffer goes on its output, at the pin and just outside the halo: the
+# gate alone on the 25 fF pin gives about 96 ps of slew at TT. With nothing
+# behind it while the tree was built, the builder hung the gate at a leaf,
+# about 150 ps later than the gate of the macro's address register, which
+# sits higher to make up for the branch below it. The macro's gate moves
+# beside that gate and onto its clock net, so that both see the same edge.
+proc macro_on_own_gate {macro pin gate_net buffer net address_gate} {
+  set gate [driving_inst $gate_net]
+  if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$macro getName]: its clock pin was not on a clock gate's output"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[$address_gate findITerm CLK] getNet]
+  remove_unloaded_buffers $leaf
+  $gate setLocation {*}[$address_gate getLocation]
+  $gate setPlacementStatus PLACED
+
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  set block [$macro getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set box [$macro getBBox]
+  lassign [box_centre [$pin getBBox]] pin_x pin_y
+  set edges [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
+    [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+  set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+  switch $nearest {
+    0 { set x [expr {[$box xMin] - $halo - $width}]; set y [expr {$pin_y - $height / 2}] }
+    1 { set x [expr {[$box xMax] + $halo}]; set y [expr {$pin_y - $height / 2}] }
+    2 { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMin] - $halo - $height}] }
+    3 { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMax] + $halo}] }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lassign [box_centre [$gate getBBox]] gate_x gate_y
+  puts [format "Macro %s on %s below its own gate %s, %.1f um from the pin; address gate %s" \
+    [$macro getName] [$buffer getName] [$gate getName] \
+    [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}] [$address_gate getName]]
+}
+
+# A tree net left without loads goes, with the buffers above it that then
+# drive nothing
+proc remove_unloaded_buffers {net} {
+  while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    set driver [driving_inst $net]
+    odb::dbNet_destroy $net
+    if {$driver eq {} || ![is_buffer $driver]} {
+      return
+    }
+    set net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+  }
+}
+
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
@@ -188,18 +251,22 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # Beside the gate, so that the buffer and not the tree drives the long
-  # wire to the macro's pin
-  lassign [box_centre [$gate getBBox]] gate_x gate_y
-  $buffer setLocation $gate_x $gate_y
-  $buffer setPlacementStatus PLACED
   lassign [box_centre [$pin getBBox]] pin_x pin_y
-  puts [format "Macro %s on clkbuf_macro_%d, beside %s, %.1f um from the pin" [$macro getName] $index \
-    [$gate getName] [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
+  if {[info exists ::env(CTS_MACRO_OWN_GATE)] && $::env(CTS_MACRO_OWN_GATE)} {
+    macro_on_own_gate $macro $pin $root $buffer $net $gate
+  } else {
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # Beside the gate, so that the buffer and not the tree drives the long
+    # wire to the macro's pin
+    lassign [box_centre [$gate getBBox]] gate_x gate_y
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Macro %s on clkbuf_macro_%d, beside %s, %.1f um from the pin" [$macro getName] $index \
+      [$gate getName] [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
+  }
   incr index
 }
 

@@ -57,7 +57,9 @@ if {[llength $chains] != $core_chains + $::env(SCAN_CHAINS_MEAS)} {
   error "Expected [expr {$core_chains + $::env(SCAN_CHAINS_MEAS)}] chains"
 }
 
-find_resets $flops
+# SCAN_RESET_THROUGH_BUFFERS lets a reset reach the flop through buffers
+# and inverters, as it may once the tree is built
+find_resets $flops [expr {[info exists ::env(SCAN_RESET_THROUGH_BUFFERS)] && $::env(SCAN_RESET_THROUGH_BUFFERS)}]
 
 # End each chain on a flop with a reset, so that scan_out is known after a
 # reset in functional mode, and never on a crossing endpoint, whose output
