@@ -516,6 +516,7 @@ layout_script:
 include eco/eco.mk
 ifeq ($(GRADE_SETTINGS),)
 include grade/grade.mk
+include lp/lp.mk
 endif
 
 clean:
