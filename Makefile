@@ -353,10 +353,10 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/floorplan_check.sha
 
 # Sign-off. From a clean checkout this builds every stage of 1.2 to GDS and
 # the hand-off views, then the patched copy, the ECO's layout and the views
-# of 1.3, and the 1,200 MHz grade's layout and views. It runs the sign-off
-# command over the three configurations, SIGNOFF_JOBS at a time, each with
-# its own log next to its output, then the project's own checks on the three
-# layouts, and fails if any part failed. A whole run takes tens of GB, so
+# of 1.3, the 1,200 MHz grade's layout and views, and 1.5's. It runs the
+# sign-off command over the four configurations, SIGNOFF_JOBS at a time,
+# each with its own log next to its output, then the project's own checks on
+# the four layouts, and fails if any part failed. A whole run takes tens of GB, so
 # nothing else heavy should run beside it.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 OWN_CHECKS := scripts/check_scan_shift.py scripts/check_reset_x.py scripts/check_clock_skew.py \
@@ -368,18 +368,20 @@ SIGNOFF_FLAGS ?=
 # at once ran out of the machine's 47 GB.
 SIGNOFF_JOBS ?= 2
 
-signoff: views eco_views eco_equiv grade_views grade_equiv
-	rm -f $(SIGNOFF_OUT).failed $(ECO_SIGNOFF_OUT).failed $(GRADE_SIGNOFF_OUT).failed
+signoff: views eco_views eco_equiv grade_views grade_equiv lp_views lp_equiv
+	rm -f $(SIGNOFF_OUT).failed $(ECO_SIGNOFF_OUT).failed $(GRADE_SIGNOFF_OUT).failed $(LP_SIGNOFF_OUT).failed
 	mkdir -p $(BUILD)/signoff
-	printf '%s\n' $(GRADE_CONFIG):$(GRADE_SIGNOFF_OUT) $(CONFIG):$(SIGNOFF_OUT) $(ECO_CONFIG):$(ECO_SIGNOFF_OUT) \
+	printf '%s\n' $(GRADE_CONFIG):$(GRADE_SIGNOFF_OUT) $(LP_CONFIG):$(LP_SIGNOFF_OUT) $(CONFIG):$(SIGNOFF_OUT) \
+	  $(ECO_CONFIG):$(ECO_SIGNOFF_OUT) \
 	  | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'config=$${1%%:*}; out=$${1#*:}; \
 	    signoff run $$config -D build=$(SIGNOFF_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 \
 	    || touch $$out.failed' run RUN
-	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log
-	$(MAKE) --no-print-directory -k own_checks eco_own_checks grade_checks
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log
+	$(MAKE) --no-print-directory -k own_checks eco_own_checks grade_checks lp_checks
 	test ! -e $(SIGNOFF_OUT).failed
 	test ! -e $(ECO_SIGNOFF_OUT).failed
 	test ! -e $(GRADE_SIGNOFF_OUT).failed
+	test ! -e $(LP_SIGNOFF_OUT).failed
 
 own_checks: $(foreach script,$(OWN_CHECKS),$(CHECK_DIR)/$(basename $(notdir $(script))).ok)
 
@@ -418,7 +420,8 @@ REPORT_DIR := $(BUILD)/reports
 
 reports: $(REPORT_DIR)/timing_figures.rst $(REPORT_DIR)/hold_buffers.rst $(REPORT_DIR)/hold_estimate.rst \
   $(REPORT_DIR)/clock_tree.rst $(REPORT_DIR)/power_parts.rst $(REPORT_DIR)/scan_chains.rst $(REPORT_DIR)/spares.rst \
-  $(REPORT_DIR)/test_trees.rst $(REPORT_DIR)/scan_order_diff.rst
+  $(REPORT_DIR)/test_trees.rst $(REPORT_DIR)/scan_order_diff.rst $(REPORT_DIR)/macro_hold.rst \
+  $(REPORT_DIR)/macro_power.rst
 
 # Chain order of this build against that of an earlier release, whose
 # committed scan view is taken from the repository's history
@@ -455,6 +458,23 @@ $(REPORT_DIR)/hold_estimate.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.
   scripts/hold_estimate.py scripts/hold_buffers.py scripts/timing_figures.py
 	mkdir -p $(@D)
 	python3 scripts/hold_estimate.py --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_OUT) > $@.new
+	mv $@.new $@
+
+# Hold at the macro inputs at FF, the flow's timing of the final layout
+# against sign-off's, with each macro's clock offset
+$(REPORT_DIR)/macro_hold.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/9_finish.odb $(LAYOUT_DIR)/final.spef \
+  scripts/macro_hold.py scripts/macro_hold.tcl scripts/timing_figures.py flow/corners.tcl
+	mkdir -p $(@D)
+	python3 scripts/macro_hold.py --layout-dir $(LAYOUT_DIR) --signoff-dir $(SIGNOFF_OUT) \
+	  --work $(REPORT_DIR)/macro_hold > $@.new
+	mv $@.new $@
+
+# Each macro's enable duty and power at the workload, against release 1.3's
+MACRO_POWER_BEFORE ?= $(SIGNOFF_BUILD)/signoff/$(DESIGN)_eco
+
+$(REPORT_DIR)/macro_power.rst: $(SIGNOFF_OUT)/report.json $(MACRO_POWER_BEFORE)/report.json scripts/macro_power.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power.py --before $(MACRO_POWER_BEFORE) --after $(SIGNOFF_OUT) > $@.new
 	mv $@.new $@
 
 $(REPORT_DIR)/clock_tree.rst: $(LAYOUT_DIR)/final.v scripts/clock_tree.py scripts/hold_buffers.py
@@ -521,4 +541,5 @@ endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/model $(BUILD)/signoff/bench* $(BUILD)/signoff/early* \
-	  $(VIEW_DIR) $(CHECK_DIR) $(SIGNOFF_OUT) $(ECO_DIR) $(ECO_SIGNOFF_OUT)
+	  $(VIEW_DIR) $(CHECK_DIR) $(SIGNOFF_OUT) $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(GRADE_BUILD) $(GRADE_SIGNOFF_OUT) \
+	  $(LP_BUILD) $(LP_SIGNOFF_OUT)
