@@ -36,6 +36,18 @@ endef
 
 LAYOUT_TOOL = laypnr -exit -no_splash -threads $(THREADS)
 
+# The router's warning that the spacing of a non-default rule was not kept
+# at some places. A product that sets ROUTE_NDR_SPACING_CHECK fails a stage
+# whose log has it, after scripts/ndr_spacing.py has listed each place of
+# the stage's DEF: $(1) the log, $(2) the DEF.
+ROUTE_NDR_WARNING := \[WARNING DRT-9920\]
+
+define ndr_spacing_check
+if grep -E '$(ROUTE_NDR_WARNING)' $(1); then \
+  python3 scripts/ndr_spacing.py --fail $(2) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS); exit 1; \
+fi
+endef
+
 # The router opens every file that it writes with a line naming itself. A
 # view written by a stage, $(1), gets the line $(2) in its place, and fails
 # if the router's line is missing or a tool is named anywhere else in it.
