@@ -142,6 +142,7 @@ $(LAYOUT_DIR)/floorplan_check.sha: $(LAYOUT_DIR)/5_place.def scripts/check_floor
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 	$(call layout_stage,flow/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl,$(LAYOUT_DIR)/$*.log)
+	$(if $(ROUTE_NDR_SPACING_CHECK),$(call ndr_spacing_check,$(LAYOUT_DIR)/$*.log,$(LAYOUT_DIR)/$(if $(filter 9_finish,$*),final,$*).def))
 
 $(LAYOUT_DIR)/5_place.def $(LAYOUT_DIR)/5_place.v: $(LAYOUT_DIR)/5_place.odb
 	test -s $@
