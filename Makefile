@@ -45,8 +45,16 @@ TIMING_LIBS := $(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)) $(DRIVER_LIB_FILES)
 
 all: ci
 
-ci: tools model bench synth place layout_check equiv early floorplan_check read_views eco_src eco_bench \
-  eco_read_views grade_sdc_check grade_design grade_read_views
+# CI runs its targets CI_JOBS at a time. Each bench group and the early
+# sign-off keeps THREADS processes busy for about 7 minutes, so 3 jobs stay
+# within the machine's 15 cores. Every target writes below a folder of its
+# own, and -k lets every failure show before make exits non-zero.
+CI_JOBS ?= 3
+CI_TARGETS := tools model bench synth place layout_check equiv early floorplan_check read_views eco_src eco_bench \
+  eco_read_views grade_sdc_check grade_design grade_read_views lp_src lp_design lp_bench lp_read_views
+
+ci:
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
 
 # Tools and PDK that the machine provides
 tools:
