@@ -54,6 +54,42 @@ proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+# Clock port above a tree net, through buffers
+proc gate_clock {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![is_buffer $driver]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# A tree net left without loads goes, with the buffers above it that then
+# drive nothing
+proc unloaded_tree_buffers {net} {
+  while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq {} || ![is_buffer $driver]} {
+      return
+    }
+    set net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+  }
+}
+
 # Root bypass. Where the builder hangs a single buffer under a clock's root,
 # that buffer only adds a level, and its loads go on the root's net.
 foreach clock $::env(CTS_ROOT_BYPASS) {
@@ -79,6 +115,60 @@ foreach clock $::env(CTS_ROOT_BYPASS) {
   puts "Root of $clock: [$single getName] taken out, [llength [$root_net getITerms]] pins on [$root_net getName]"
   odb::dbInst_destroy $single
   odb::dbNet_destroy $below
+}
+
+# Gates at the root. In a clock named in CTS_GATES_AT_ROOT every clock gate
+# hangs on the root's net, as the builder did for clk_meas in 1.2, and the
+# buffers that then drive nothing go.
+if {[info exists ::env(CTS_GATES_AT_ROOT)]} {
+  foreach clock $::env(CTS_GATES_AT_ROOT) {
+    set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set moved 0
+    set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    foreach inst $gates {
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      if {$net eq $root_net || [gate_clock $net] ne $clock} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $root_net
+      unloaded_tree_buffers $net
+      incr moved
+    }
+    puts "$moved clock gates of $clock moved onto [$root_net getName]"
+
+    # The builder strung single buffers to delay the registers outside the
+    # gates to the gates' depth. A buffer that is the only load of another
+    # buffer goes, and its loads move up.
+    set names [lmap inst [$block getInsts] {expr {[is_buffer $inst] ? [$inst getName] : [continue]}}]
+    set removed 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {[gate_clock $input] ne $clock || [llength [$input getBTerms]] > 0} {
+        continue
+      }
+      set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set driver [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+      if {[llength $loads] != 1 || [llength $driver] != 1 || ![is_buffer [lindex $driver 0]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts "$removed lone buffers of $clock taken out"
+  }
 }
 
 # Root place. A root that drives its loads from the clock pin over long
@@ -180,7 +270,7 @@ proc macro_on_own_gate {macro pin gate_net buffer net address_gate} {
   set leaf [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect [[$address_gate findITerm CLK] getNet]
-  remove_unloaded_buffers $leaf
+  unloaded_tree_buffers $leaf
   $gate setLocation {*}[$address_gate getLocation]
   $gate setPlacementStatus PLACED
 
@@ -210,20 +300,6 @@ proc macro_on_own_gate {macro pin gate_net buffer net address_gate} {
   puts [format "Macro %s on %s below its own gate %s, %.1f um from the pin; address gate %s" \
     [$macro getName] [$buffer getName] [$gate getName] \
     [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}] [$address_gate getName]]
-}
-
-# A tree net left without loads goes, with the buffers above it that then
-# drive nothing
-proc remove_unloaded_buffers {net} {
-  while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
-    set driver [driving_inst $net]
-    odb::dbNet_destroy $net
-    if {$driver eq {} || ![is_buffer $driver]} {
-      return
-    }
-    set net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-  }
 }
 
 set db [ord::get_db]

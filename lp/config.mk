@@ -12,6 +12,16 @@ export SCAN_RESET_THROUGH_BUFFERS = 1
 # own clock gate, in place of the clock net of its address register's gate.
 export CTS_MACRO_OWN_GATE = 1
 
+# The clk_meas tree came 38 ps late at SS and 23 ps at FF against 1.0 with
+# 1.2's settings: the builder hung the eight FIFO entries' clock gates two
+# buffers below the root, where 1.2 has them on the root's net, and strung
+# lone buffers to bring the other registers to the same depth. With the
+# gates on the root's net it came +14.9 and +9.6 ps late in the flow, with
+# no leaf buffers below the gates as well, as in the grade, +6.2 and
+# +4.0 ps, and with the lone buffers also taken out -4.1 and -1.6 ps.
+export CTS_GATES_AT_ROOT = clk_meas
+export CTS_LEAF_BYPASS = clk_meas
+
 # Hold uncertainty at the macros' clock pins in ps, as the grade's. On the
 # grade's first layout sign-off read a macro write-data pin 2.1 ps below
 # the flow's extraction, and 1.5's macro clocks are new.
