@@ -22,10 +22,12 @@ export CTS_MACRO_OWN_GATE = 1
 export CTS_GATES_AT_ROOT = clk_meas
 export CTS_LEAF_BYPASS = clk_meas
 
-# Hold uncertainty at the macros' clock pins in ps, as the grade's. On the
-# grade's first layout sign-off read a macro write-data pin 2.1 ps below
-# the flow's extraction, and 1.5's macro clocks are new.
-export MACRO_HOLD_UNCERTAINTY = 14
+# Hold uncertainty at the macros' clock pins in ps. The ECO stage repairs
+# hold on the route stage's extraction, and its own reroute then moves the
+# hold of macro inputs that it did not pad by -4.5 to +5.6 ps (grade and
+# 1.2, run r27). With the grade's 14 ps one write-data pin of 1.5 ended at
+# +9.0 ps, under the +10 ps target.
+export MACRO_HOLD_UNCERTAINTY = 16
 
 # Every detailed route must keep the spacing of the clock nets'
 # non-default rule, and a stage whose route leaves a place fails
