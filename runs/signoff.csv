@@ -46,16 +46,16 @@ srstx_eco,timed_endpoints,83963
 srstx_eco,wire_length_um,352114
 srstx_lp,bench_latency_cycles,32
 srstx_lp,bench_symbol_cycles,204
-srstx_lp,cell_area_um2,10948.8
+srstx_lp,cell_area_um2,10975.1
 srstx_lp,core_area_um2,27191.1
 srstx_lp,die_area_um2,28665.4
 srstx_lp,excepted_endpoints,13395
 srstx_lp,exceptions,23
-srstx_lp,hold_slack_ns,0.00654
+srstx_lp,hold_slack_ns,0.006576
 srstx_lp,max_delays_ns,0.889
 srstx_lp,period_ns,0.889
-srstx_lp,power_mw,37.3515
-srstx_lp,setup_slack_ns,0.026201
+srstx_lp,power_mw,37.3438
+srstx_lp,setup_slack_ns,0.026086
 srstx_lp,synth_cells,70048
 srstx_lp,timed_endpoints,83987
-srstx_lp,wire_length_um,359404
+srstx_lp,wire_length_um,359585
