@@ -477,3 +477,103 @@ netlist of 1.3 starts at 52.24% utilization against 53% +/- 1, which leaves
 the grade's synthesis about 480 um² of growth in the fixed outline. No script
 reported the SLVT share by unit, and ``scripts/check_slvt.py`` now prints it
 with the SLVT flops of each unit.
+
+Release 1.5
+-----------
+
+The plan for release 1.5, 1.3's block with each SRAM macro clocked through
+a gate of its own and laid out anew in 1.2's place, was read the same way
+against the SRAM wrappers, the clock gate, the clock-tree stage and its
+settings, the build files, sign-off configurations and records of 1.3 and
+1.4, the locked macro models and the macros' Liberty. The reading stopped
+after four faults of weight, H1 to H4, and the plan was fixed as the table
+says. The runs below are r33 (record, on the final layout) and r34 (the
+release run of 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - H1
+     - high
+     - The clock-tree stage takes every macro's ``clk`` pin off its net
+       before the tree is built, and then hangs it on a BUFx12f fed from
+       the clock net of the address register's gate, which is the ungated
+       ``clk_core`` tree. With 1.2's flow and settings the six new gates
+       drive nothing and every macro is clocked in every cycle again, so
+       equivalence and the comparison with the RTL fail on the macros'
+       clock, and power stays near 55.6 mW. Changing the stage for every
+       product changes 1.2's tree, so run r17's DEF no longer rebuilds, and
+       1.3's metal change and 1.4's layout move with it.
+     - A setting of 1.5 alone (``CTS_MACRO_OWN_GATE``) hangs each macro's
+       buffer on the output of the macro's own gate. With the setting off
+       the stage is as it was. Every other flow change of 1.5 is a setting
+       that is off unless set, so 1.2, 1.3 and 1.4 rebuild byte for byte.
+     - Sign-off's equivalence and RTL checks of ``srstx_lp``, the
+       clock-tree stage's log naming each macro below its own gate, and the
+       release run's rebuild of the final DEFs of runs r17, r20 and r27.
+   * - H2
+     - medium
+     - 1.3's four faults patch ``build/eco/src/rtl/srstx_meas.sv``. 1.5's
+       bench reads its own copy of the sources, so each fault edits a file
+       that the bench never reads, the bench passes, and the faults item
+       fails with the release bars.
+     - 1.5 has its own copies of the four faults against its own source
+       path (``lp/faults``), and three faults of the gates: the gate
+       enabled a cycle early, a schedule macro's gate enabled from the
+       other bank, and the read data loaded a cycle late.
+     - The faults item of ``srstx_lp``, every fault caught (7 of 7 in a
+       trial run), and the release run.
+   * - H3
+     - medium
+     - An ICGx2 alone on the 25 fF macro clock pin gives about 96 ps of
+       rise transition at TT before any wire, where sign-off allows 60 ps
+       at a clock pin and the flow aims at 55 ps. Its delay, about 41 ps at
+       FF and 84 ps at SS against about 20 and 35 ps for 1.2's BUFx12f,
+       makes the macro edge about 21 ps later at FF on all 443 macro
+       inputs.
+     - A BUFx12f stays below each new gate, at the macro pin and outside
+       its halo. The gate is moved beside the address register's gate and
+       onto that gate's clock net, so that the macro-to-register offset at
+       FF stays within 1.0's range of -6.5 to +15 ps (review item P5).
+     - Sign-off's clocks item with the slew of the six macro clock pins at
+       TT, and hold at every macro input. The offset table of the six
+       macros at FF (``make lp_reports``), -8.2 to +7.1 ps on the final
+       layout, where the table macro lies 1.7 ps early of the range, on the
+       side that helps its hold (listed).
+   * - H4
+     - medium
+     - With 1.2's 12 ps of hold uncertainty at the macro clock pins, the
+       grade's fresh layout read +11.9 ps in the flow and +9.8 ps at
+       sign-off, and the grade needed 14 ps. The plan took 1.2's settings
+       for a layout whose macro clocks are new, and accepted a gap between
+       the flow and sign-off that was explained but not traced, which can
+       leave macro inputs under +10 ps.
+     - 1.5 takes 16 ps (``MACRO_HOLD_UNCERTAINTY``), since one of its
+       write-data pins ended at +9.0 ps with the grade's 14 ps, and keeps
+       the +10 ps target at sign-off. The gap was traced to the reroute of the last hold
+       repair, which changes the coupling of macro-input wires that the
+       repair has already judged (SRSTX specification, section Macro hold
+       of release 1.5).
+     - Sign-off hold at FF of +10 ps or more at every macro input, beside
+       the flow's figure at each pin (``scripts/macro_hold.py``).
+
+The patch of 1.5 must not sit in ``eco/`` as a ``*.patch`` file, because
+1.3's build applies every such file to the copy from which 1.3 and the grade
+are built, and 1.5's copy needs 1.3's model and test patches too, because
+its design file runs the drop cases. A fault that feeds one schedule macro's
+gate from another must take the other bank, because the two halves of one
+bank share their request. With the macro clock gated, the locked model's
+unknown data after an idle edge no longer shows, so the fault that loads the
+read data a cycle late must be caught by the bench as it stands or by an
+added test. The bench catches it, by beat mismatches in ``comb`` and
+``reset_core`` and a stall in ``workload``. The spare grid was planned for
+15.1 um and the grade reached 15.02 um, so the 15 um target is met or listed
+as a miss. 1.5 reaches 15.33 um, which is listed. CI keeps the requirements'
+aim of 20 minutes, which 1.4 went over at 20.9 minutes, and runs its targets
+side by side since 1.5's were added.

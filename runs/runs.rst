@@ -89,4 +89,17 @@ r27  bbdf248 sign-off, PASS   +11.1  0      +6.1  0        0     11,325    relea
                                                                             with the release bars
 r28  bbdf248 sign-off, PASS   +11.1  0      +6.1  0        0     11,325    plain run of the grade's final layout,
                                                                             record compared
+r29  6724190 sign-off, PASS   +11.1  0      +6.1  0        0     11,325    grade record written again on its
+                                                                            released layout (31 checks pass)
+r30  092a5dc sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       1.5 record run stopped: lvs read the
+     stopped                                                                GDS of the layout before
+r31  5597d04 sign-off, PASS   +26.2  0      +6.5  0        0     10,949    1.5 record written (31 checks pass);
+                                                                            clk_meas 38.1 ps late against 1.0
+r32  9e59061 sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       release run stopped in its builds
+     stopped                                                                for the clk_meas tree
+r33  eb67b01 sign-off,        +26.1  0      +6.6  n/a      n/a   10,975    1.5 record written anew on the final
+     partial                                                                layout over the eight checks that
+                                                                            give its figures
+r34  761936c sign-off, PASS   +26.1  0      +6.6  0        0     10,975    release 1.5: the four configurations
+                                                                            with the release bars (1.5's row)
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
