@@ -195,16 +195,19 @@ Run r34: release 1.5
 --------------------
 
 ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` on a clean checkout of
-761936c with an empty build folder, started at 05:06:
+761936c with an empty build folder, 162 minutes:
 
 ============== ================================ =========================
 Configuration  Verdict                          Own checks
 ============== ================================ =========================
-``srstx_lp``   SIGNOFF PASS, 32 checks, record  running
+``srstx_lp``   SIGNOFF PASS, 32 checks, record  all pass, abstract 1.2's
                17 of 17, faults 7 of 7
-``srstx_1200`` SIGNOFF PASS, 32 checks          running
-``srstx``      running                        running
-``srstx_eco``  running                         running
+``srstx_1200`` SIGNOFF PASS, 32 checks, record  all pass, abstract 1.2's
+               17 of 17, faults 4 of 4
+``srstx``      SIGNOFF PASS, 30 checks, record  all pass
+               17 of 17
+``srstx_eco``  SIGNOFF PASS, 32 checks, record  all pass, abstract and scan
+               17 of 17, faults 4 of 4          order 1.2's
 ============== ================================ =========================
 
 The final DEFs came out as 0d802743…cb08b (1.2, r17's), a190439c…5aac

@@ -101,5 +101,6 @@ r33  eb67b01 sign-off,        +26.1  0      +6.6  n/a      n/a   10,975    1.5 r
      partial                                                                layout over the eight checks that
                                                                             give its figures
 r34  761936c sign-off, PASS   +26.1  0      +6.6  0        0     10,975    release 1.5: the four configurations
-                                                                            with the release bars (1.5's row)
+                                                                            with the release bars, every own check
+                                                                            passing (1.5's row)
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
