@@ -48,6 +48,14 @@ def existing(paths):
     return [Path(path) for path in paths]
 
 
+def numbers(values, where, line):
+    """Fields of a table's line as floats. A field that is no number fails the line."""
+    try:
+        return [float(value) for value in values]
+    except ValueError:
+        raise CheckError(f"{where}: cannot read {line!r}") from None
+
+
 def timing_libraries(settings):
     return existing(settings["SLOW_LIB_FILES"].split() + settings["DRIVER_LIB_FILES"].split())
 

@@ -8,7 +8,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from cells import CheckError, existing, make_settings
+from cells import CheckError, existing, make_settings, numbers
 from clock_tree import read_design
 from hold_buffers import bare
 from timing_figures import table
@@ -60,10 +60,7 @@ def read_view(path):
             continue
         if len(fields) != len(BASE_HEADER):
             raise CheckError(f"{path}:{number}: cannot read {line!r}")
-        try:
-            rows.append((fields[0], fields[1], float(fields[2]), float(fields[3])))
-        except ValueError:
-            raise CheckError(f"{path}:{number}: cannot read {line!r}") from None
+        rows.append((fields[0], fields[1], *numbers(fields[2:4], f"{path}:{number}", line)))
     if not rows:
         raise CheckError(f"{path} lists no spare")
     return rows
@@ -91,10 +88,8 @@ def read_used(path):
             pins[pin] = net
         if name in used:
             raise CheckError(f"{path}:{number}: {name} is listed twice")
-        try:
-            used[name] = (cell, float(x), float(y), output, pins, role)
-        except ValueError:
-            raise CheckError(f"{path}:{number}: cannot read {line!r}") from None
+        x_um, y_um = numbers([x, y], f"{path}:{number}", line)
+        used[name] = (cell, x_um, y_um, output, pins, role)
     if not used:
         raise CheckError(f"{path} lists no used spare")
     return used

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from cells import CheckError, existing
+from cells import CheckError, existing, numbers
 from timing_figures import table
 
 # A macro draws its clock pin's energy on every edge it sees, so its power
@@ -34,10 +34,8 @@ def macros(power_path):
         if len(fields) != len(POWER_COLUMNS):
             raise CheckError(f"{power_path} line {number}: cannot read {line!r}")
         if fields[1].startswith("fakeram"):
-            try:
-                found[unescape(fields[0])] = (fields[1], 1e3 * float(fields[5]))
-            except ValueError:
-                raise CheckError(f"{power_path} line {number}: cannot read {line!r}") from None
+            total_w = numbers([fields[5]], f"{power_path} line {number}", line)[0]
+            found[unescape(fields[0])] = (fields[1], 1e3 * total_w)
     if not found:
         raise CheckError(f"{power_path} lists no macro")
     return found

@@ -513,69 +513,22 @@ class Layout:
 
     def read_special_net(self, words):
         net = words[1]
-        position = self.connections(words, net)
-        while position < len(words):
-            if words[position] != "+":
-                self.fail(f"net {net}: expected + at {' '.join(words[position:position + 3])}")
-            option = words[position + 1]
-            position += 2
-            if option in ("ROUTED", "FIXED", "COVER", "SHIELD"):
-                if option == "SHIELD":
-                    position += 1
-                position = self.special_wiring(words, position, net)
-            elif option == "RECT":
-                layer = words[position]
-                end = words.index(")", words.index(")", position) + 1)
-                x1, y1, x2, y2 = (int(value) for value in words[position + 1:end] if value not in ("(", ")"))
-                self.add_shape(layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)), net)
-                position = end + 1
-            elif option in NET_OPTIONS:
-                while position < len(words) and words[position] != "+":
-                    position += 1
-            elif option == "PROPERTY":
-                position += 2
-            else:
-                self.fail(f"net {net}: cannot read {option}")
 
-    def special_wiring(self, words, position, net):
-        while True:
-            layer = words[position]
-            width = int(words[position + 1])
-            position += 2
-            while words[position] == "+":
-                if words[position + 1] not in ("SHAPE", "STYLE", "MASK"):
-                    self.fail(f"net {net}: cannot read wire option {words[position + 1]}")
-                position += 3
-            previous = None
-            while position < len(words) and words[position] not in ("NEW", "+"):
-                word = words[position]
-                if word == "(":
-                    point, position = self.point(words, position, previous)
-                    # Special wire is flush at its points, as the database writes it
-                    if previous is not None:
-                        self.add_shape(layer, self.segment(previous, point, width, 0), net)
-                    previous = point
-                elif word == "MASK":
-                    position += 2
-                else:
-                    if previous is None:
-                        self.fail(f"net {net}: via {word} without a point")
-                    position += 1
-                    if position < len(words) and words[position] in ORIENTS:
-                        self.fail(f"net {net}: rotated via {word} is not read")
-                    columns, rows, step_x, step_y = 1, 1, 0, 0
-                    if words[position:position + 1] == ["DO"]:
-                        columns, rows = int(words[position + 1]), int(words[position + 3])
-                        step_x, step_y = int(words[position + 5]), int(words[position + 6])
-                        position += 7
-                    for column in range(columns):
-                        for row in range(rows):
-                            at = (previous[0] + column * step_x, previous[1] + row * step_y)
-                            for via_layer, rect in self.via_shapes(word):
-                                self.add_shape(via_layer, shifted(rect, at), net)
-            if position >= len(words) or words[position] == "+":
-                return position
-            position += 1
+        def wiring(position):
+            return self.wiring(words, position, net, special=True)
+
+        readers = dict.fromkeys(("ROUTED", "FIXED", "COVER"), wiring)
+        # The shielded net comes before the wiring of a shield
+        readers["SHIELD"] = lambda position: wiring(position + 1)
+        readers["RECT"] = lambda position: self.special_rect(words, position, net)
+        self.net_options(words, self.connections(words, net), net, readers)
+
+    def special_rect(self, words, position, net):
+        layer = words[position]
+        end = words.index(")", words.index(")", position) + 1)
+        x1, y1, x2, y2 = (int(value) for value in words[position + 1:end] if value not in ("(", ")"))
+        self.add_shape(layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)), net)
+        return end + 1
 
     def read_net(self, words):
         net = words[1]
@@ -589,13 +542,21 @@ class Layout:
                 self.fail(f"net {net}: unknown rule {self.net_rule[net]}")
             self.net_cells[net] = [(words[index + 1], words[index + 2]) for index in range(2, position)
                                    if words[index] == "(" and words[index + 1] != "PIN"]
+
+        def wiring(position):
+            return self.wiring(words, position, net, rule, carries)
+
+        self.net_options(words, position, net, dict.fromkeys(("ROUTED", "FIXED", "COVER", "NOSHIELD"), wiring))
+
+    def net_options(self, words, position, net, readers):
+        """Options of a net from position on. Readers take the position after an option's name and return the next."""
         while position < len(words):
             if words[position] != "+":
                 self.fail(f"net {net}: expected + at {' '.join(words[position:position + 3])}")
             option = words[position + 1]
             position += 2
-            if option in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-                position = self.wiring(words, position, net, rule, carries)
+            if option in readers:
+                position = readers[option](position)
             elif option in NET_OPTIONS:
                 while position < len(words) and words[position] != "+":
                     position += 1
@@ -618,19 +579,29 @@ class Layout:
                 self.widths[(layer, rule)] = (entry["WIDTH"], entry.get("WIREEXT", entry["WIDTH"] // 2))
         return self.widths[(layer, rule)]
 
-    def wiring(self, words, position, net, rule, carries):
+    def wiring(self, words, position, net, rule=None, carries=False, special=False):
+        """Wire of one routing option, up to the next option. Special wire gives its own width."""
         while True:
             layer = words[position]
             position += 1
             wire_rule = rule
-            if words[position] == "TAPER":
-                wire_rule = None
+            if special:
+                # Special wire is flush at its points, as the database writes it
+                width, extension = int(words[position]), 0
                 position += 1
-            elif words[position] == "TAPERRULE":
-                wire_rule = words[position + 1]
-                position += 2
-            if words[position] == "STYLE":
-                self.fail(f"net {net}: styled wire is not read")
+                while words[position] == "+":
+                    if words[position + 1] not in ("SHAPE", "STYLE", "MASK"):
+                        self.fail(f"net {net}: cannot read wire option {words[position + 1]}")
+                    position += 3
+            else:
+                if words[position] == "TAPER":
+                    wire_rule = None
+                    position += 1
+                elif words[position] == "TAPERRULE":
+                    wire_rule = words[position + 1]
+                    position += 2
+                if words[position] == "STYLE":
+                    self.fail(f"net {net}: styled wire is not read")
             tapered = wire_rule is None
             previous = None
             while position < len(words) and words[position] not in ("NEW", "+"):
@@ -638,15 +609,16 @@ class Layout:
                 if word == "(":
                     point, position = self.point(words, position, previous)
                     if previous is not None:
-                        width, extension = self.width_of(layer, wire_rule)
+                        if not special:
+                            width, extension = self.width_of(layer, wire_rule)
                         rect = self.segment(previous, point, width, extension)
                         self.add_piece(layer, rect, net, carries, tapered, None)
                     previous = point
-                elif word == "VIRTUAL":
-                    previous, position = self.point(words, position + 1, previous)
                 elif word == "MASK":
                     position += 2
-                elif word == "RECT":
+                elif word == "VIRTUAL" and not special:
+                    previous, position = self.point(words, position + 1, previous)
+                elif word == "RECT" and not special:
                     if previous is None or words[position + 1] != "(":
                         self.fail(f"net {net}: RECT without a point")
                     numbers = [int(value) for value in words[position + 2:position + 6]]
@@ -658,13 +630,21 @@ class Layout:
                     position += 1
                     if position < len(words) and words[position] in ORIENTS:
                         self.fail(f"net {net}: rotated via {word} is not read")
-                    metals = self.via_shapes(word)
+                    columns, rows, step_x, step_y = 1, 1, 0, 0
+                    if special and words[position:position + 1] == ["DO"]:
+                        columns, rows = int(words[position + 1]), int(words[position + 3])
+                        step_x, step_y = int(words[position + 5]), int(words[position + 6])
+                        position += 7
                     via = len(self.pieces)
-                    for via_layer, rect in metals:
-                        self.add_piece(via_layer, shifted(rect, previous), net, carries, tapered, via)
-                    names = [via_layer for via_layer, _ in metals]
-                    if layer in names and len(names) == 2:
-                        layer = names[1] if names[0] == layer else names[0]
+                    for column in range(columns):
+                        for row in range(rows):
+                            at = (previous[0] + column * step_x, previous[1] + row * step_y)
+                            for via_layer, rect in self.via_shapes(word):
+                                self.add_piece(via_layer, shifted(rect, at), net, carries, tapered, via)
+                    if not special:
+                        metals = [via_layer for via_layer, _ in self.via_shapes(word)]
+                        if layer in metals and len(metals) == 2:
+                            layer = metals[1] if metals[0] == layer else metals[0]
             if position >= len(words) or words[position] == "+":
                 return position
             position += 1

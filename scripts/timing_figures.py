@@ -235,6 +235,20 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def print_report(*blocks):
+    """Prints the paragraphs and tables of a report with a blank line between them."""
+    print("\n\n".join(blocks))
+
+
+def run_script(main, name, *errors):
+    """Exits with the status of main, or with 1 and the message of one of the errors that stops it."""
+    try:
+        sys.exit(main())
+    except errors as error:
+        print(f"{name}: {error}", file=sys.stderr)
+        sys.exit(1)
+
+
 def clock_table(facts):
     rows = []
     for mode in MODES:
@@ -443,8 +457,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except TimingError as error:
-        print(f"timing_figures: {error}", file=sys.stderr)
-        sys.exit(1)
+    run_script(main, "timing_figures", TimingError)
