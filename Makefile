@@ -9,11 +9,13 @@ BUILD   := build
 SYNTH_DIR := $(BUILD)/synth
 export LAYOUT_DIR := $(BUILD)/layout
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-# Constraints of each mode, named <prefix>_func.sdc, _shift.sdc and _capture.sdc
+# Constraints of each mode, named <prefix>_func.sdc, _shift.sdc, _capture.sdc
+# and _atspeed.sdc
 CONSTRAINTS := constraints/$(DESIGN)
 export SDC_FILE := $(CONSTRAINTS)_func.sdc
 export CAPTURE_SDC_FILE := $(CONSTRAINTS)_capture.sdc
 SHIFT_SDC_FILE := $(CONSTRAINTS)_shift.sdc
+ATSPEED_SDC_FILE := $(CONSTRAINTS)_atspeed.sdc
 export NUM_CORES := $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -51,7 +53,7 @@ all: ci
 # own, and -k lets every failure show before make exits non-zero.
 CI_JOBS ?= 3
 CI_TARGETS := tools model bench synth place layout_check equiv early floorplan_check read_views eco_src eco_bench \
-  eco_read_views grade_sdc_check grade_design grade_read_views lp_src lp_design lp_bench lp_read_views
+  eco_read_views grade_sdc_check grade_design grade_read_views lp_src lp_design lp_bench lp_read_views doc_names
 
 ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
@@ -209,9 +211,11 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py flow/confi
 # Hand-off views: LEF, Liberty of the functional and capture modes at SS
 # and FF, netlist, SDC of each mode, SPEF and GDS. The Liberty views are
 # written from constraints without the port driver, which the model would
-# count into every arc.
+# count into every arc. At-speed capture has no Liberty of its own, since
+# its paths are functional paths with the functional required times: the
+# functional views serve it.
 VIEW_DIR := $(BUILD)/views
-MODES := func shift capture
+MODES := func shift capture atspeed
 LIB_VIEWS := $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_capture_$(corner).lib)
 VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).gds $(addprefix $(VIEW_DIR)/,$(LIB_VIEWS)) \
   $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
@@ -225,6 +229,9 @@ $(VIEW_DIR)/model_%.sdc: $(CONSTRAINTS)_%.sdc
 	grep -v -E '^\s*set_driving_cell' $< > $@
 	grep -q -E '^\s*set_driving_cell' $<
 
+# Only the corners' names match, so that a Liberty view of another mode
+# has no rule, rather than the functional one.
+$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib): \
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model_func.sdc $(LAYOUT_DIR)/final_%.spef flow/view_lib.tcl flow/corners.tcl tools/tools.mk
 	mkdir -p $(@D)
 	TIMING_CORNER=$* VIEW_SDC=$< VIEW_NAME=$(DESIGN) VIEW_DIR=$(VIEW_DIR) \
@@ -232,6 +239,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model_func.sdc $(LAYOUT_DIR)/final_%.sp
 	$(call replace_header,$@,/* $(VIEW_HEADER) and its $* parasitics */)
 
 # Capture at the tester's rate, with scan_en and both resets timed
+$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_capture_$(corner).lib): \
 $(VIEW_DIR)/$(DESIGN)_capture_%.lib: $(VIEW_DIR)/model_capture.sdc $(LAYOUT_DIR)/final_%.spef flow/view_lib.tcl \
   flow/corners.tcl tools/tools.mk
 	mkdir -p $(@D)
@@ -294,7 +302,8 @@ release_views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS))
 
 # The committed views read back as the chip reads them: tech LEF, abstract
 # and the Liberty of both modes at both corners around a wrapper of the
-# block. READ_VIEWS_FROM names another folder of views to read.
+# block, then the SDC of every mode against the abstract. READ_VIEWS_FROM
+# names another folder of views to read.
 READ_VIEWS_FROM ?= $(RELEASE_DIR)
 READ_DIR := $(BUILD)/read_views
 # Functional core period in ps at which the port arcs are read
@@ -303,7 +312,8 @@ export READ_VIEWS_CORE_PERIOD ?= 889
 read_views: $(READ_DIR)/read_views.log
 
 $(READ_DIR)/read_views.log: $(addprefix $(READ_VIEWS_FROM)/,$(DESIGN).lef $(LIB_VIEWS)) \
-  $(PIN_ORDER_FILE) scripts/read_views.tcl FORCE
+  $(foreach mode,$(MODES),$(READ_VIEWS_FROM)/$(DESIGN)_$(mode).sdc) $(PIN_ORDER_FILE) scripts/read_views.tcl \
+  scripts/read_sdc_views.py scripts/timing_figures.py FORCE
 	mkdir -p $(@D)
 	rm -f $@.new
 	for mode in func capture; do \
@@ -311,8 +321,16 @@ $(READ_DIR)/read_views.log: $(addprefix $(READ_VIEWS_FROM)/,$(DESIGN).lef $(LIB_
 	    openroad -exit -no_splash -threads $(THREADS) scripts/read_views.tcl >> $@.new 2>&1 \
 	    || { grep -v STA-1212 $@.new | tail -20; exit 1; }; \
 	done
+	python3 scripts/read_sdc_views.py --views $(READ_VIEWS_FROM) --core-period $(READ_VIEWS_CORE_PERIOD) $(MODES) \
+	  >> $(@D)/read_views.rpt
 	mv $@.new $@
 	cat $(@D)/read_views.rpt
+
+# Every image of the documents, and every name in them under a tracked
+# folder, against the files that git tracks
+.PHONY: doc_names
+doc_names:
+	python3 scripts/check_doc_names.py README.rst $(wildcard doc/*.rst)
 
 # Picture of the routed layout. The router draws no picture, so OpenROAD
 # does it from the DEF.
@@ -346,7 +364,8 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
 # Early sign-off of the placed layout's constraints and taps
 early: $(BUILD)/signoff/early.ok
 
-$(BUILD)/signoff/early.sha: $(LAYOUT_DIR)/5_place.def $(CONFIG) $(SHIFT_SDC_FILE) $(SDC_FILE) FORCE
+$(BUILD)/signoff/early.sha: $(LAYOUT_DIR)/5_place.def $(CONFIG) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) \
+  $(ATSPEED_SDC_FILE) FORCE
 	$(call stamp)
 
 $(BUILD)/signoff/early.ok: $(BUILD)/signoff/early.sha
@@ -481,7 +500,8 @@ $(REPORT_DIR)/macro_hold.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/9_finish.
 # Each macro's enable duty and power at the workload, against release 1.3's
 MACRO_POWER_BEFORE ?= $(SIGNOFF_BUILD)/signoff/$(DESIGN)_eco
 
-$(REPORT_DIR)/macro_power.rst: $(SIGNOFF_OUT)/report.json $(MACRO_POWER_BEFORE)/report.json scripts/macro_power.py
+$(REPORT_DIR)/macro_power.rst: $(SIGNOFF_OUT)/report.json $(MACRO_POWER_BEFORE)/report.json scripts/macro_power.py \
+  scripts/cells.py scripts/timing_figures.py
 	mkdir -p $(@D)
 	python3 scripts/macro_power.py --before $(MACRO_POWER_BEFORE) --after $(SIGNOFF_OUT) > $@.new
 	mv $@.new $@
@@ -492,7 +512,7 @@ $(REPORT_DIR)/clock_tree.rst: $(LAYOUT_DIR)/final.v scripts/clock_tree.py script
 	mv $@.new $@
 
 $(REPORT_DIR)/power_parts.rst: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.v scripts/power_parts.py \
-  scripts/clock_tree.py scripts/hold_buffers.py $(CONFIG)
+  scripts/clock_tree.py scripts/hold_buffers.py scripts/cells.py scripts/timing_figures.py $(CONFIG)
 	mkdir -p $(@D)
 	python3 scripts/power_parts.py --signoff-dir $(SIGNOFF_OUT) --netlist $(LAYOUT_DIR)/final.v --config $(CONFIG) > $@.new
 	mv $@.new $@
@@ -541,6 +561,27 @@ metal_trial_checks: $(METAL_TRIAL_DIR)/metal_trial.def $(METAL_TRIAL_DIR)/metal_
 layout_script:
 	test -n "$(SCRIPT)"
 	$(LAYOUT_TOOL) $(SCRIPT)
+
+# Own checks of a product that takes 1.2's place in the chip, built in
+# folder $(1) by the make command in variable $(2) and signed off in $(3).
+# Its abstract must be 1.2's, and its mean clock arrival at every corner
+# within 5 ps of release 1.0's, which the chip's tree is balanced against.
+define drop_in_checks
+$(1)/checks/same_abstract.ok: $(1)/views/$(DESIGN).lef $(RELEASE_DIR)/$(DESIGN).lef
+	mkdir -p $$(@D)
+	cmp $$^
+	touch $$@
+
+$(1)/views/$(DESIGN).lef: FORCE
+	$$($(2)) $$@
+
+$(1)/checks/clock_arrival.ok: $(3)/report.json scripts/check_clock_arrival.py scripts/timing_figures.py
+	mkdir -p $$(@D)
+	python3 scripts/check_clock_arrival.py --signoff-dir $(3) --name $(notdir $(3)) > $$(@D)/clock_arrival.rst \
+	  || { cat $$(@D)/clock_arrival.rst; exit 1; }
+	cat $$(@D)/clock_arrival.rst
+	touch $$@
+endef
 
 include eco/eco.mk
 ifeq ($(GRADE_SETTINGS),)

@@ -126,6 +126,7 @@ ECO_VIEWS := $(ECO_VIEW_DIR)/$(DESIGN).lef $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIE
 
 eco_views: $(ECO_VIEWS)
 
+$(foreach corner,$(CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_capture_$(corner).lib): \
 $(ECO_VIEW_DIR)/$(DESIGN)_capture_%.lib: $(VIEW_DIR)/model_capture.sdc $(ECO_LAYOUT)/final_%.spef \
   $(ECO_LAYOUT)/9_finish.odb flow/view_lib.tcl flow/corners.tcl tools/tools.mk
 	mkdir -p $(@D)
@@ -133,6 +134,7 @@ $(ECO_VIEW_DIR)/$(DESIGN)_capture_%.lib: $(VIEW_DIR)/model_capture.sdc $(ECO_LAY
 	  $(call layout_stage,flow/view_lib.tcl,$(@D)/lib_capture_$*.log)
 	$(call replace_header,$@,/* $(ECO_VIEW_HEADER) in capture mode and its $* parasitics */)
 
+$(foreach corner,$(CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib): \
 $(ECO_VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/model_func.sdc $(ECO_LAYOUT)/final_%.spef $(ECO_LAYOUT)/9_finish.odb \
   flow/view_lib.tcl flow/corners.tcl tools/tools.mk
 	mkdir -p $(@D)
@@ -162,7 +164,8 @@ $(ECO_VIEW_DIR)/$(DESIGN)_scan.tsv: $(ECO_LAYOUT)/final.v scripts/scan_chains.py
 # script fails on a spare that moved or changed, on an unused one that is
 # no longer tied and on a used one wired otherwise than the stage reports.
 $(ECO_VIEW_DIR)/$(DESIGN)_spares.tsv: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/done \
-  views/$(DESIGN)_spares.tsv scripts/eco_spares.py scripts/spares.py
+  views/$(DESIGN)_spares.tsv scripts/eco_spares.py scripts/spares.py scripts/cells.py scripts/clock_tree.py \
+  scripts/hold_buffers.py scripts/timing_figures.py
 	mkdir -p $(@D)
 	python3 scripts/eco_spares.py --base-view views/$(DESIGN)_spares.tsv --def $(ECO_LAYOUT)/final.def \
 	  --netlist $(ECO_LAYOUT)/final.v --used $(ECO_LAYOUT)/eco_spares_used.tsv --view $@.new > $(@D)/spares.rst

@@ -12,7 +12,7 @@ GRADE_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_1200
 GRADE_RELEASE_DIR := grade/views
 GRADE_CONSTRAINTS := constraints/$(DESIGN)_1200
 GRADE_PERIOD_PS := 833.3
-GRADE_MODES := func shift capture
+GRADE_MODES := func shift capture atspeed
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_BUILD=$(BUILD) THREADS=$(THREADS) \
   DESIGN_JSON=grade/design.json CONFIG=$(GRADE_CONFIG) CONSTRAINTS=$(GRADE_CONSTRAINTS) \
@@ -42,14 +42,8 @@ grade_sdc_check:
 grade_design: $(ECO_SRC)/done
 	signoff run $(GRADE_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design --out $(GRADE_BUILD)/signoff/design
 
-# Own checks on the grade's netlist and layout, and its abstract, which must
-# be 1.2's so that the chip takes the grade in 1.2's place
-grade_checks: grade_own_checks $(GRADE_BUILD)/checks/same_abstract.ok
+# Own checks on the grade's netlist and layout, and the checks of a product
+# that takes 1.2's place
+grade_checks: grade_own_checks $(GRADE_BUILD)/checks/same_abstract.ok $(GRADE_BUILD)/checks/clock_arrival.ok
 
-$(GRADE_BUILD)/checks/same_abstract.ok: $(GRADE_BUILD)/views/$(DESIGN).lef $(RELEASE_DIR)/$(DESIGN).lef
-	mkdir -p $(@D)
-	cmp $^
-	touch $@
-
-$(GRADE_BUILD)/views/$(DESIGN).lef: FORCE
-	$(GRADE_MAKE) $@
+$(eval $(call drop_in_checks,$(GRADE_BUILD),GRADE_MAKE,$(GRADE_SIGNOFF_OUT)))

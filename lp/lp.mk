@@ -47,14 +47,8 @@ lp_%: $(LP_SRC)/done FORCE
 lp_design: $(LP_SRC)/done
 	signoff run $(LP_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design --out $(LP_BUILD)/signoff/design
 
-# Own checks on 1.5's netlist and layout, and its abstract, which must be
-# 1.2's so that the chip takes 1.5 in 1.2's place
-lp_checks: lp_own_checks $(LP_BUILD)/checks/same_abstract.ok
+# Own checks on 1.5's netlist and layout, and the checks of a product that
+# takes 1.2's place
+lp_checks: lp_own_checks $(LP_BUILD)/checks/same_abstract.ok $(LP_BUILD)/checks/clock_arrival.ok
 
-$(LP_BUILD)/checks/same_abstract.ok: $(LP_BUILD)/views/$(DESIGN).lef $(RELEASE_DIR)/$(DESIGN).lef
-	mkdir -p $(@D)
-	cmp $^
-	touch $@
-
-$(LP_BUILD)/views/$(DESIGN).lef: FORCE
-	$(LP_MAKE) $@
+$(eval $(call drop_in_checks,$(LP_BUILD),LP_MAKE,$(LP_SIGNOFF_OUT)))

@@ -10,6 +10,10 @@ set_thread_count $::env(NUM_CORES)
 # read later takes over its corner. The capture views are therefore read in
 # a session of their own, after the functional ones.
 set mode [expr {[info exists ::env(READ_VIEWS_MODE)] ? $::env(READ_VIEWS_MODE) : "func"}]
+if {$mode ni {func capture}} {
+  puts "FAIL: no Liberty views of mode $mode: the modes read are func and capture"
+  exit 1
+}
 set view [expr {$mode eq "func" ? $design : "${design}_$mode"}]
 set libraries [lmap corner $corners {string cat $view _ $corner}]
 

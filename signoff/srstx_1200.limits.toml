@@ -43,6 +43,19 @@ optional = true
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
+# At-speed capture, launch on capture: both pulses at the functional rate
+[[timing.clock]]
+name = "clk_core"
+modes = ["atspeed"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_meas"
+modes = ["atspeed"]
+period_ns = 2.0345
+uncertainty_ns = [0.008, 0.027]
+
 # Functional ports: IFFT buffer and IFFT ready bind everything not named below
 [[timing.port]]
 name = "*"
@@ -87,6 +100,32 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# At-speed capture ports: the functional budgets
+[[timing.port]]
+name = "*"
+modes = ["atspeed"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["atspeed"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "ta_*"
+modes = ["atspeed"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "meas_*"
+modes = ["atspeed"]
+input_ns = [0.0, 0.815]
+output_ns = [0.0, 0.815]
 
 [power]
 # 1.5 and 0.9 mW at 1,125 MHz, times 1,200 / 1,125

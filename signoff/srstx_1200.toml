@@ -62,6 +62,10 @@ sdc = ["constraints/srstx_1200_shift.sdc"]
 name = "capture"
 sdc = ["constraints/srstx_1200_capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/srstx_1200_atspeed.sdc"]
+
 # SRAM macros, with models of our own
 [[macro]]
 name = "fakeram_256x64"
@@ -93,11 +97,11 @@ what = "constant_output"
 names = ["ifft_start_bin[0]", "ifft_start_bin[1]", "ifft_start_bin[2]", "ifft_start_bin[3]"]
 reason = "ifft_start_bin of a beat is 16 times a block number, so its low four bits are always 0 (SRSTX interface, section Sizes)"
 
-# Crossings between clk_core and clk_meas. Sign-off searches the functional
-# and capture modes, since shift only moves the chains, which stay in one
-# domain. In capture the reset pins are timed inputs of both clocks, and
-# the bypass takes each domain's synchronized reset out of its own side,
-# so only the clear of the other side's FIFO still crosses.
+# Crossings between clk_core and clk_meas, searched in every mode. Shift
+# only moves the chains, which stay in one domain. In both capture modes the
+# bypass takes each domain's synchronized reset out of its own side, so only
+# the clear of the other side's FIFO still crosses. The reset pins are timed
+# inputs of both clocks in capture and held high at speed.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_meas.write_gray_q*", "u_meas.read_gray_q*"]
@@ -117,7 +121,7 @@ reason = "reset pins from outside, each into the two-flop synchronizer of its ow
 [[crossing]]
 scheme = "reset"
 from = ["u_meas_reset_sync.synced*", "u_core_reset_sync.synced*", "u_meas.u_meas_reset_sync.q*"]
-modes = ["func", "capture"]
+modes = ["func", "capture", "atspeed"]
 reason = "each domain's synchronized reset, into a two-flop synchronizer of the other clock that clears that side of the FIFO"
 
 # Supply from the chip's bumps: 16 um pads on a checkerboard, about 52 um
@@ -178,6 +182,10 @@ built = "$build/grade/views/srstx_shift.sdc"
 [[rebuilt]]
 committed = "grade/views/srstx_capture.sdc"
 built = "$build/grade/views/srstx_capture.sdc"
+
+[[rebuilt]]
+committed = "grade/views/srstx_atspeed.sdc"
+built = "$build/grade/views/srstx_atspeed.sdc"
 
 [[rebuilt]]
 committed = "grade/views/srstx_scan.tsv"
