@@ -1,6 +1,8 @@
 Design review
 =============
 
+.. role:: absent(literal)
+
 The plan was read against the requirements by reviewers who had no part in it.
 They worked each case below step by step through the plan, recomputed its
 budgets, and reported only faults that they could show with a failing case.
@@ -577,3 +579,102 @@ added test. The bench catches it, by beat mismatches in ``comb`` and
 as a miss. 1.5 reaches 15.33 um, which is listed. CI keeps the requirements'
 aim of 20 minutes, which 1.4 went over at 20.9 minutes, and runs its targets
 side by side since 1.5's were added.
+
+Release 1.6
+-----------
+
+The plan for release 1.6, an at-speed capture mode (launch on capture) on
+every product with no change to RTL or layout, was read against the three
+constraint files, the reset synchronizer and its test-mode bypass, the SRAM
+wrappers and 1.5's patch, the four sign-off configurations and their record
+rows, the build and view rules, the documents and the locked limits with the
+plan's new entries. Four faults were found, F1 to F4, and the plan was fixed
+before the work began. The runs below are r35 to r38 (records, one a
+configuration) and r39 (the release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - F1
+     - high
+     - With both clocks pulsing in one at-speed pattern, the launch pulse is
+       itself a capture. ``u_meas.u_write_pointer_sync``'s first stage takes
+       ``write_gray_q`` while ``clk_meas`` may change it, so it is unknown,
+       and at the capture pulse the second stage takes it and is unknown
+       too. A list of the flops that capture from the other clock misses
+       that second stage, which captures from its own clock, and the same
+       holds for the read-pointer and clear synchronizers and for any
+       ``clk_core`` register one stage behind a FIFO read. A good die then
+       fails its patterns.
+     - The chip's clock controller pulses one clock in an at-speed pattern,
+       launch and capture on the same clock with the other stopped, so no
+       crossing captures an unknown value. No list of cross-clock captures
+       is made.
+     - SRSTX integration notes, section At-speed test. The at-speed
+       constraints keep the functional crossing bounds and their dropped
+       hold checks.
+   * - F2
+     - medium
+     - ``test_mode`` drives only the two bypass cells of the reset
+       synchronizer. With ``test_mode`` high and both reset pins held high,
+       both domain resets are constant and ``scan_en`` is 0 as in func, so
+       every at-speed path is a func path with the same required time. The
+       plan's at-speed targets (setup at least the func goal, hold at least
+       +5 ps) tested nothing, its pending fallback could not fire under
+       ``--release``, and eight at-speed Liberty views would repeat func's.
+     - The mode and its constraints stay, so that sign-off's sdc,
+       constrained and exceptions items judge the file the chip reads. The
+       specification says why func timing covers at speed, the functional
+       Liberty is named as the at-speed timing view, and no at-speed
+       Liberty, comparison row or fallback is made.
+     - r39: sign-off of every configuration with the fourth mode, and each
+       product's at-speed SDC view held by a rebuilt entry and read back in
+       CI (``scripts/read_sdc_views.py``).
+   * - F3
+     - medium
+     - A check that every file named in the README and the documents exists
+       fails on every clean clone, because about twenty names are build
+       outputs or absent by design (:absent:`signoff/pending` while nothing is
+       pending, ``build/views/srstx.gds``, the patched sources under
+       ``build/eco/src``, report files of ``make reports``).
+     - ``scripts/check_doc_names.py`` reads image directives, and names
+       whose first folder is a tracked folder, against the tracked files
+       with globs expanded. Build outputs lie under ``build/`` or go by file
+       name alone, and a file absent by design is written with the role
+       ``:absent:`` and must then be untracked.
+     - CI (``make doc_names``). It failed on :absent:`runs/r31_routed.png` and on
+       :absent:`signoff/pending` before the README was mended (run record of
+       release 1.6).
+   * - F4
+     - medium
+     - Every record holds ``exceptions`` = 23 (8 func, 8 shift, 7 capture).
+       The at-speed constraints add their case analyses, crossing bounds and
+       hold false paths, far beyond the record's 2%, and the timed
+       endpoints grow too, so all four records move. Record runs beside
+       another sign-off have already pushed the machine past its 47 GB
+       (r26).
+     - Four ``--record`` runs on the released layouts with the checks that
+       give the moved figures (slack, constrained, exceptions), two at a
+       time and none beside ``make signoff``, committed before the release
+       run.
+     - r35 to r38, and the record item of each configuration in r39.
+
+The locked at-speed entries are not optional, since every configuration
+gets the mode and an optional entry would let a misspelt mode pass with no
+limit bound. ``scan_en`` must be low at least one tester cycle before the
+launch pulse and until at least one tester cycle after the capture pulse.
+The grade's mode list in its make include gains the mode, or its constraint
+check would leave the grade's file unchecked, and 1.2's at-speed file holds
+no 889 in its comments, or the grade's constraint writer stops. The view
+reader and the Liberty rules branch only on capture, and a mode they do not
+know now fails. The inputs that decide whether the early check runs again
+did not name the capture constraints, and now name them with the at-speed
+ones. The time and peak memory of ``make signoff`` were measured with four
+modes before the number of parallel sign-offs was kept. No constraint file
+sets a clock-path slew limit, so no own slew check runs per mode.

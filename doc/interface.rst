@@ -47,6 +47,27 @@ all of them. Nothing else on this page differs between the two products.
 In functional operation ``scan_en`` and ``test_mode`` are low. The scan ports
 are described in the specification (Test).
 
+Every product is timed in four modes: func, scan shift and scan capture at
+the tester's 100 MHz, and at-speed capture (``atspeed``), in which one
+clock gives a launch and a capture pulse at its functional period with
+``test_mode`` high, ``scan_en`` low and both reset pins held high. The
+at-speed paths are the functional ones with the functional required times,
+so the functional Liberty views serve as the at-speed timing views, and no
+at-speed Liberty is written. Each product's at-speed constraints and views:
+
+=============== ======================================= =================================== ===============================
+Product         Constraints                             SDC view                            Timing view (Liberty, SS and FF)
+=============== ======================================= =================================== ===============================
+1.2             ``constraints/srstx_atspeed.sdc``       ``views/srstx_atspeed.sdc``         ``views/srstx_SS.lib``,
+                                                                                            ``views/srstx_FF.lib``
+1.3             ``constraints/srstx_atspeed.sdc``       ``eco/views/srstx_atspeed.sdc``     ``eco/views/srstx_SS.lib``,
+                                                                                            ``eco/views/srstx_FF.lib``
+1.4, the grade  ``constraints/srstx_1200_atspeed.sdc``  ``grade/views/srstx_atspeed.sdc``   ``grade/views/srstx_SS.lib``,
+                                                                                            ``grade/views/srstx_FF.lib``
+1.5             ``constraints/srstx_atspeed.sdc``       ``lp/views/srstx_atspeed.sdc``      ``lp/views/srstx_SS.lib``,
+                                                                                            ``lp/views/srstx_FF.lib``
+=============== ======================================= =================================== ===============================
+
 Command stream
 --------------
 

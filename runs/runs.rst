@@ -103,4 +103,17 @@ r33  eb67b01 sign-off,        +26.1  0      +6.6  n/a      n/a   10,975    1.5 r
 r34  761936c sign-off, PASS   +26.1  0      +6.6  0        0     10,975    release 1.5: the four configurations
                                                                             with the release bars, every own check
                                                                             passing (1.5's row)
+r35  37320c9 sign-off,        +26.2  0      +6.2  n/a      n/a   n/a       1.2 record with the at-speed mode:
+     partial                                                                31 exceptions, 108,037 endpoints
+r36  37320c9 sign-off,        +11.1  0      +6.1  n/a      n/a   n/a       the grade's record with the at-speed
+     partial                                                                mode
+r37  37320c9 sign-off,        +26.2  0      +6.2  n/a      n/a   n/a       1.3 record with the at-speed mode
+     partial
+r38  37320c9 sign-off,        +26.1  0      +6.6  n/a      n/a   n/a       1.5 record with the at-speed mode
+     partial
+r39  685d919 sign-off, PASS   +26.1  0      +6.6  0        0     10,975    release 1.6: the four configurations
+                                                                            in four modes with the release bars,
+                                                                            every own check passing (1.5's row)
+r40  685d919 sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       lock item of the four configurations
+     partial                                                                on r39's build: PASS
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
