@@ -20,8 +20,8 @@ export NUM_CORES := $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
-# A product built from the same flow with settings of its own (the 1,200 MHz
-# grade) names the file that overrides them.
+# A product built from the same flow with settings of its own (1.3, the
+# 1,200 MHz grade and 1.5) names the file that overrides them.
 GRADE_SETTINGS ?=
 ifneq ($(GRADE_SETTINGS),)
 include $(GRADE_SETTINGS)
@@ -380,8 +380,8 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/floorplan_check.sha
 	touch $@
 
 # Sign-off. From a clean checkout this builds every stage of 1.2 to GDS and
-# the hand-off views, then the patched copy, the ECO's layout and the views
-# of 1.3, the 1,200 MHz grade's layout and views, and 1.5's. It runs the
+# the hand-off views, then the patched copy with 1.3's layout and views, the
+# 1,200 MHz grade's layout and views, and 1.5's. It runs the
 # sign-off command over the four configurations, SIGNOFF_JOBS at a time,
 # each with its own log next to its output, then the project's own checks on
 # the four layouts, and fails if any part failed. A whole run takes tens of GB, so
@@ -405,7 +405,7 @@ signoff: views eco_views eco_equiv grade_views grade_equiv lp_views lp_equiv
 	    signoff run $$config -D build=$(SIGNOFF_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 \
 	    || touch $$out.failed' run RUN
 	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log
-	$(MAKE) --no-print-directory -k own_checks eco_own_checks grade_checks lp_checks
+	$(MAKE) --no-print-directory -k own_checks eco_checks grade_checks lp_checks
 	test ! -e $(SIGNOFF_OUT).failed
 	test ! -e $(ECO_SIGNOFF_OUT).failed
 	test ! -e $(GRADE_SIGNOFF_OUT).failed

@@ -49,8 +49,8 @@
       "+test=reset_core +cases=build/eco/src/tests/cases",
       "+test=reset_meas +next=drop_resets +cases=build/eco/src/tests/cases",
       "+test=reset_both +cases=build/eco/src/tests/cases",
-      "+test=reset_transfer +cases=build/eco/src/tests/cases",
-      "+test=sweep +cases=build/eco/src/tests/cases"
+      "+test=reset_transfer +next=reset_take +cases=build/eco/src/tests/cases",
+      "+test=sweep +next=drift_span +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

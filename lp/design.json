@@ -49,8 +49,8 @@
       "+test=reset_core +cases=build/lp/src/tests/cases",
       "+test=reset_meas +next=drop_resets +cases=build/lp/src/tests/cases",
       "+test=reset_both +cases=build/lp/src/tests/cases",
-      "+test=reset_transfer +cases=build/lp/src/tests/cases",
-      "+test=sweep +cases=build/lp/src/tests/cases"
+      "+test=reset_transfer +next=reset_take +cases=build/lp/src/tests/cases",
+      "+test=sweep +next=drift_span +cases=build/lp/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

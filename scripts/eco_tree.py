@@ -123,11 +123,11 @@ def apply_patches(folder, patches):
     for patch in patches:
         # Fuzz 0 turns any hunk whose context has moved into a reject.
         output = run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
-                      "-i", str(patch)], folder, f"patch {patch.name}")
+                      "-i", str(patch)], folder, f"patch {patch.relative_to(ROOT)}")
         if "fuzz" in output or "FAILED" in output or "reject" in output:
             sys.stdout.write(output)
-            raise SystemExit(f"eco_tree: patch {patch.name} did not apply cleanly")
-        print(f"applied {patch.name}")
+            raise SystemExit(f"eco_tree: patch {patch.relative_to(ROOT)} did not apply cleanly")
+        print(f"applied {patch.relative_to(ROOT)}")
     rejects = sorted(folder.rglob("*.rej")) + sorted(folder.rglob("*.orig"))
     if rejects:
         raise SystemExit(f"eco_tree: patch left {rejects[0]}")
@@ -214,7 +214,7 @@ def write_report(path, rows, failures, patches):
         "====================================",
         "",
         "The copy's generator was run with the same seed on the patched model after "
-        + ", ".join(patch.name for patch in patches) + ". A case of 1.2 may change only where it holds "
+        + ", ".join(str(patch.relative_to(ROOT)) for patch in patches) + ". A case of 1.2 may change only where it holds "
         "a cell report that 1.3 drops (RSRP -2048 or a cell id above 1007), and only from that report on. "
         "A new case is compared with the same builder on 1.2's model, where every section that holds such a "
         "report must change a symbol. Words changed counts the word positions at which the two files differ.",
@@ -248,14 +248,18 @@ def write_report(path, rows, failures, patches):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/eco/src", help="folder of the patched copy")
-    parser.add_argument("--patches", default="eco", help="folder of the patches, applied in name order")
+    parser.add_argument("--patches", nargs="+", default=["eco"],
+                        help="folders of the patches, applied folder by folder in name order")
     parser.add_argument("--report", default="build/eco/cases.rst", help="report of the case differences")
     args = parser.parse_args()
     folder = ROOT / args.out
     report = ROOT / args.report
-    patches = sorted((ROOT / args.patches).glob("*.patch"))
-    if not patches:
-        raise SystemExit(f"eco_tree: no patches in {args.patches}")
+    patches = []
+    for name in args.patches:
+        found = sorted((ROOT / name).glob("*.patch"))
+        if not found:
+            raise SystemExit(f"eco_tree: no patches in {name}")
+        patches.extend(found)
 
     fresh_folder(folder)
     copy_tree(folder, tracked_files())

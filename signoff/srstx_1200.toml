@@ -49,6 +49,23 @@ fails = "bench"
 patch = "eco/faults/rsrp_code_2047.patch"
 fails = "bench"
 
+# Faults of the reset masks and of the slot count
+[[fault]]
+patch = "eco/faults/ready_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/meas_ready_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/slots_16_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/age_wraps.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"

@@ -4,47 +4,22 @@ design = "eco/design.json"
 [vars]
 build = "build"
 
-# Release 1.3: the functional change of eco/ made in metal on release 1.2's
-# routed layout. The netlist of record is the patched RTL's synthesis.
+# Release 1.3: the patched sources of eco/ and fixes/, a new layout in its
+# own build folder
 [files]
 synth = "$build/eco/synth/srstx.v"
 def = "$build/eco/layout/final.def"
 gds = "$build/eco/layout/final.gds"
 
-# Metal-only change. Every cell, tap and fill cell stays where 1.2 has it,
-# and so do the clock tree, the pins and the outline. The spares are
-# joined on M1 to M5 alone, so the via above M5 and every layer from M6 up
-# keep 1.2's masks.
+# Release 1.3 drops into 1.2's place: the pins, their order and the
+# outline stay those of 1.2's final layout, and everything inside is new.
 [frozen]
 start = "$build/layout/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.3 reuses the masks of release 1.2 below the changed metal and from V5 up"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Planned before the run: 18 tapped port-register nets, the type-check
-# net, 20 new nets and at most 4 tie nets
-[[goal]]
-figure = "nets_rerouted"
-max = 43
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 takes release 1.2's place in the chip with the same abstract"
 
 # Targets of 1.3 against 1.2 (run r17): slack kept, and the workload's
-# power within 0.01 mW of 1.2's 55.603 mW
+# power at most 1.2's 55.603 mW and about 0.4 mW for a clock tree built anew
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.025
@@ -55,8 +30,7 @@ min = 0.005
 
 [[goal]]
 figure = "power_mw"
-min = 55.593
-max = 55.613
+max = 56.0
 
 # Mutants of the new qualifier, each planted in the patched copy, which the
 # bench must catch: either condition removed, id 1007 dropped as well, and
@@ -75,6 +49,23 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/rsrp_code_2047.patch"
+fails = "bench"
+
+# Faults of the reset masks and of the slot count
+[[fault]]
+patch = "eco/faults/ready_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/meas_ready_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/slots_16_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/age_wraps.patch"
 fails = "bench"
 
 # Modes
@@ -178,7 +169,7 @@ sources.VSS = [
   ["M9", 200.61, 115.20]
 ]
 
-# Hand-off views of 1.3, against the ones that the ECO's views just built
+# Hand-off views of 1.3, against the ones just built
 [[rebuilt]]
 committed = "eco/views/srstx.lef"
 built = "$build/eco/views/srstx.lef"
@@ -222,3 +213,7 @@ built = "$build/eco/views/srstx_scan.tsv"
 [[rebuilt]]
 committed = "eco/views/srstx_spares.tsv"
 built = "$build/eco/views/srstx_spares.tsv"
+
+[[rebuilt]]
+committed = "eco/views/srstx.v"
+built = "$build/eco/views/srstx.v"

@@ -61,6 +61,23 @@ fails = "bench"
 patch = "lp/faults/read_data_late.patch"
 fails = "bench"
 
+# Faults of the reset masks and of the slot count
+[[fault]]
+patch = "lp/faults/ready_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "lp/faults/meas_ready_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "lp/faults/slots_16_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "lp/faults/age_wraps.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"
