@@ -17,6 +17,12 @@ export SCAN_RESET_THROUGH_BUFFERS = 1
 export CTS_GATES_AT_ROOT = clk_meas
 export CTS_LEAF_BYPASS = clk_meas
 
+# 1.3's measurement unit lies further from the clk_meas pin than 1.2's, so a
+# root moved 60% of the way to its loads hangs on a long wire from the pin,
+# and the tree came 10.2 ps late at SS and 5.9 ps at FF. A third of the way
+# it came -0.6 and +4.0 ps, and left at the pin -6.2 and +4.0 ps.
+export CTS_ROOT_CENTRE = clk_meas 0.3
+
 # Hold uncertainty at the macros' clock pins in ps. The ECO stage repairs
 # hold on the route stage's extraction, and its own reroute then moves the
 # hold of macro inputs that it did not pad by -4.5 to +5.6 ps (grade and

@@ -22,6 +22,16 @@ export CTS_MACRO_OWN_GATE = 1
 export CTS_GATES_AT_ROOT = clk_meas
 export CTS_LEAF_BYPASS = clk_meas
 
+# With the reset masking and the 44-bit slot count the clk_core tree came
+# 20.9 ps late at SS and 10.9 ps at FF, and 8.2 and 2.9 ps late with no
+# delay buffer behind the root, which the trim at the pin cannot take back.
+# Its levels ran slower than the grade's, with clock slews up to 50 ps. A
+# slew aim of 45 ps in place of 55 makes them faster (1,231 clock nets in
+# place of 1,062), and the tree then comes 18.4 and 15.2 ps early, which the
+# trim takes to +0.4 and -3.7 ps.
+export CTS_ROOT_DELAY = clk_core BUFx16f_ASAP7_75t_L
+export CTS_MAX_SLEW = 45
+
 # Hold uncertainty at the macros' clock pins in ps. The ECO stage repairs
 # hold on the route stage's extraction, and its own reroute then moves the
 # hold of macro inputs that it did not pad by -4.5 to +5.6 ps (grade and
