@@ -15,1432 +15,1432 @@ create_clock -name clk_meas -period 10000.0000 [get_ports {clk_meas}]
 set_clock_uncertainty -setup 27.0000 clk_meas
 set_clock_uncertainty -hold 8.0000 clk_meas
 set_propagated_clock [get_clocks {clk_meas}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_valid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_ready}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_ready}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_valid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_ready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {cmd_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[100]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[101]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[102]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[103]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[104]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[105]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[106]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[107]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[108]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[109]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[110]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[111]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[112]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[113]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[114]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[115]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[116]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[117]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[118]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[119]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[120]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[121]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[122]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[123]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[124]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[125]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[126]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[127]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[128]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[129]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[130]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[131]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[132]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[133]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[134]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[135]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[136]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[137]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[138]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[139]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[140]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[141]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[142]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[143]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[144]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[145]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[146]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[147]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[148]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[149]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[150]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[151]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[152]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[153]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[154]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[155]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[156]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[157]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[158]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[159]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[160]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[161]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[162]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[163]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[164]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[165]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[166]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[167]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[168]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[169]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[170]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[171]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[172]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[173]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[174]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[175]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[176]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[177]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[178]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[179]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[180]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[181]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[182]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[183]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[184]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[185]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[186]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[187]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[188]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[189]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[190]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[191]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[192]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[192]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[193]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[193]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[194]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[194]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[195]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[195]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[196]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[196]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[197]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[197]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[198]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[198]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[199]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[199]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[200]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[200]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[201]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[201]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[202]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[202]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[203]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[203]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[204]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[204]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[205]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[205]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[206]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[206]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[207]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[207]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[208]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[208]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[209]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[209]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[210]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[210]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[211]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[211]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[212]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[212]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[213]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[213]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[214]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[214]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[215]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[215]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[216]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[216]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[217]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[217]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[218]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[218]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[219]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[219]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[220]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[220]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[221]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[221]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[222]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[222]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[223]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[223]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[224]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[224]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[225]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[225]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[226]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[226]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[227]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[227]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[228]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[228]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[229]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[229]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[230]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[230]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[231]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[231]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[232]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[232]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[233]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[233]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[234]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[234]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[235]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[235]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[236]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[236]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[237]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[237]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[238]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[238]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[239]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[239]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[240]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[240]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[241]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[241]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[242]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[242]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[243]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[243]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[244]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[244]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[245]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[245]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[246]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[246]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[247]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[247]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[248]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[248]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[249]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[249]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[250]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[250]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[251]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[251]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[252]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[252]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[253]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[253]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[254]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[254]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[255]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[255]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[256]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[256]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[257]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[257]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[258]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[258]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[259]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[259]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[260]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[260]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[261]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[261]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[262]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[262]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[263]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[263]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[264]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[264]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[265]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[265]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[266]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[266]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[267]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[267]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[268]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[268]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[269]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[269]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[270]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[270]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[271]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[271]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[272]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[272]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[273]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[273]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[274]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[274]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[275]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[275]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[276]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[276]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[277]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[277]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[278]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[278]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[279]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[279]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[280]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[280]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[281]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[281]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[282]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[282]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[283]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[283]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[284]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[284]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[285]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[285]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[286]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[286]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[287]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[287]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[288]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[288]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[289]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[289]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[290]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[290]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[291]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[291]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[292]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[292]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[293]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[293]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[294]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[294]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[295]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[295]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[296]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[296]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[297]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[297]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[298]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[298]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[299]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[299]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[300]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[300]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[301]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[301]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[302]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[302]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[303]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[303]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[304]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[304]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[305]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[305]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[306]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[306]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[307]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[307]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[308]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[308]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[309]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[309]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[310]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[310]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[311]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[311]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[312]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[312]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[313]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[313]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[314]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[314]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[315]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[315]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[316]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[316]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[317]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[317]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[318]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[318]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[319]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[319]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[320]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[320]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[321]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[321]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[322]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[322]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[323]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[323]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[324]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[324]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[325]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[325]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[326]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[326]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[327]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[327]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[328]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[328]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[329]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[329]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[330]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[330]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[331]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[331]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[332]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[332]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[333]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[333]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[334]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[334]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[335]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[335]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[336]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[336]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[337]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[337]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[338]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[338]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[339]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[339]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[340]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[340]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[341]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[341]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[342]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[342]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[343]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[343]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[344]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[344]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[345]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[345]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[346]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[346]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[347]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[347]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[348]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[348]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[349]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[349]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[34]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[350]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[350]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[351]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[351]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[352]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[352]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[353]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[353]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[354]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[354]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[355]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[355]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[356]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[356]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[357]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[357]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[358]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[358]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[359]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[359]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[35]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[360]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[360]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[361]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[361]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[362]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[362]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[363]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[363]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[364]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[364]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[365]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[365]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[366]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[366]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[367]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[367]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[368]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[368]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[369]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[369]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[36]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[370]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[370]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[371]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[371]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[372]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[372]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[373]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[373]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[374]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[374]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[375]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[375]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[376]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[376]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[377]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[377]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[378]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[378]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[379]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[379]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[37]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[380]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[380]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[381]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[381]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[382]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[382]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[383]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[383]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[384]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[384]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[385]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[385]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[386]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[386]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[387]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[387]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[388]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[388]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[389]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[389]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[38]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[390]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[390]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[391]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[391]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[392]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[392]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[393]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[393]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[394]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[394]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[395]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[395]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[396]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[396]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[397]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[397]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[398]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[398]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[399]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[399]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[39]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[400]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[400]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[401]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[401]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[402]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[402]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[403]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[403]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[404]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[404]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[405]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[405]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[406]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[406]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[407]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[407]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[408]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[408]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[409]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[409]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[40]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[410]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[410]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[411]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[411]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[412]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[412]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[413]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[413]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[414]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[414]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[415]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[415]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[416]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[416]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[417]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[417]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[418]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[418]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[419]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[419]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[41]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[420]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[420]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[421]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[421]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[422]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[422]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[423]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[423]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[424]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[424]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[425]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[425]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[426]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[426]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[427]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[427]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[428]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[428]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[429]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[429]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[42]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[430]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[430]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[431]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[431]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[432]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[432]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[433]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[433]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[434]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[434]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[435]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[435]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[436]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[436]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[437]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[437]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[438]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[438]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[439]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[439]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[43]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[440]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[440]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[441]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[441]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[442]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[442]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[443]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[443]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[444]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[444]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[445]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[445]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[446]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[446]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[447]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[447]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[448]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[448]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[449]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[449]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[44]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[450]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[450]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[451]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[451]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[452]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[452]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[453]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[453]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[454]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[454]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[455]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[455]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[456]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[456]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[457]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[457]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[458]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[458]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[459]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[459]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[45]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[460]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[460]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[461]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[461]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[462]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[462]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[463]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[463]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[464]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[464]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[465]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[465]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[466]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[466]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[467]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[467]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[468]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[468]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[469]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[469]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[46]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[470]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[470]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[471]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[471]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[472]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[472]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[473]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[473]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[474]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[474]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[475]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[475]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[476]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[476]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[477]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[477]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[478]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[478]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[479]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[479]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[47]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[480]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[480]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[481]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[481]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[482]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[482]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[483]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[483]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[484]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[484]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[485]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[485]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[486]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[486]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[487]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[487]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[488]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[488]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[489]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[489]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[48]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[490]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[490]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[491]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[491]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[492]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[492]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[493]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[493]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[494]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[494]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[495]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[495]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[496]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[496]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[497]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[497]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[498]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[498]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[499]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[499]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[49]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[500]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[500]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[501]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[501]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[502]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[502]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[503]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[503]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[504]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[504]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[505]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[505]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[506]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[506]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[507]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[507]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[508]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[508]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[509]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[509]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[50]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[510]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[510]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[511]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[511]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[51]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[52]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[53]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[54]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[55]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[56]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[57]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[58]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[59]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[60]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[61]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[62]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[63]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[64]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[65]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[66]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[67]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[68]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[69]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[70]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[71]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[72]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[73]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[74]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[75]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[76]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[77]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[78]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[79]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[80]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[81]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[82]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[83]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[84]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[85]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[86]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[87]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[88]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[89]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[90]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[91]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[92]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[93]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[94]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[95]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[96]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[97]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[98]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[99]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_valid}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ifft_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_ready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {meas_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[5].word_q[28]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_offset[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_valid}]
-set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_lane.g_pair[4].u_stage.u_stage.g_gate[0].bits[18]$_DFF_P_/CLK}] [get_ports {ta_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_valid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_ready}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_ready}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_valid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {rst_meas_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_ready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {cmd_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[100]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[101]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[102]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[103]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[104]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[105]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[106]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[107]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[108]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[109]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[110]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[111]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[112]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[113]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[114]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[115]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[116]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[117]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[118]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[119]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[120]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[121]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[122]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[123]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[124]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[125]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[126]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[127]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[128]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[129]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[130]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[131]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[132]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[133]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[134]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[135]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[136]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[137]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[138]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[139]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[140]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[141]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[142]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[143]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[144]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[145]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[146]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[147]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[148]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[149]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[150]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[151]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[152]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[153]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[154]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[155]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[156]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[157]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[158]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[159]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[160]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[161]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[162]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[163]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[164]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[165]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[166]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[167]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[168]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[169]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[170]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[171]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[172]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[173]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[174]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[175]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[176]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[177]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[178]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[179]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[180]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[181]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[182]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[183]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[184]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[185]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[186]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[187]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[188]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[189]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[190]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[191]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[192]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[192]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[193]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[193]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[194]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[194]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[195]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[195]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[196]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[196]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[197]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[197]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[198]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[198]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[199]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[199]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[200]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[200]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[201]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[201]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[202]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[202]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[203]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[203]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[204]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[204]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[205]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[205]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[206]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[206]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[207]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[207]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[208]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[208]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[209]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[209]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[210]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[210]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[211]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[211]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[212]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[212]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[213]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[213]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[214]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[214]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[215]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[215]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[216]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[216]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[217]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[217]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[218]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[218]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[219]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[219]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[220]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[220]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[221]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[221]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[222]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[222]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[223]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[223]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[224]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[224]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[225]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[225]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[226]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[226]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[227]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[227]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[228]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[228]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[229]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[229]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[230]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[230]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[231]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[231]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[232]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[232]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[233]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[233]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[234]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[234]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[235]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[235]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[236]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[236]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[237]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[237]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[238]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[238]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[239]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[239]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[240]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[240]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[241]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[241]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[242]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[242]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[243]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[243]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[244]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[244]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[245]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[245]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[246]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[246]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[247]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[247]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[248]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[248]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[249]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[249]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[250]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[250]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[251]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[251]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[252]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[252]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[253]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[253]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[254]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[254]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[255]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[255]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[256]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[256]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[257]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[257]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[258]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[258]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[259]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[259]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[260]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[260]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[261]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[261]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[262]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[262]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[263]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[263]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[264]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[264]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[265]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[265]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[266]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[266]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[267]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[267]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[268]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[268]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[269]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[269]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[270]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[270]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[271]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[271]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[272]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[272]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[273]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[273]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[274]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[274]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[275]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[275]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[276]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[276]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[277]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[277]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[278]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[278]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[279]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[279]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[280]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[280]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[281]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[281]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[282]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[282]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[283]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[283]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[284]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[284]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[285]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[285]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[286]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[286]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[287]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[287]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[288]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[288]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[289]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[289]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[290]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[290]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[291]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[291]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[292]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[292]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[293]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[293]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[294]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[294]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[295]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[295]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[296]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[296]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[297]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[297]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[298]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[298]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[299]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[299]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[300]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[300]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[301]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[301]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[302]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[302]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[303]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[303]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[304]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[304]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[305]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[305]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[306]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[306]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[307]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[307]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[308]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[308]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[309]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[309]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[310]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[310]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[311]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[311]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[312]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[312]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[313]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[313]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[314]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[314]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[315]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[315]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[316]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[316]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[317]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[317]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[318]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[318]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[319]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[319]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[320]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[320]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[321]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[321]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[322]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[322]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[323]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[323]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[324]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[324]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[325]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[325]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[326]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[326]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[327]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[327]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[328]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[328]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[329]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[329]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[330]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[330]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[331]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[331]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[332]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[332]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[333]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[333]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[334]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[334]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[335]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[335]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[336]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[336]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[337]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[337]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[338]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[338]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[339]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[339]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[340]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[340]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[341]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[341]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[342]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[342]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[343]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[343]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[344]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[344]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[345]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[345]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[346]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[346]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[347]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[347]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[348]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[348]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[349]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[349]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[34]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[350]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[350]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[351]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[351]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[352]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[352]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[353]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[353]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[354]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[354]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[355]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[355]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[356]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[356]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[357]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[357]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[358]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[358]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[359]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[359]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[35]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[360]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[360]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[361]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[361]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[362]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[362]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[363]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[363]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[364]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[364]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[365]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[365]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[366]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[366]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[367]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[367]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[368]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[368]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[369]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[369]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[36]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[370]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[370]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[371]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[371]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[372]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[372]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[373]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[373]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[374]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[374]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[375]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[375]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[376]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[376]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[377]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[377]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[378]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[378]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[379]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[379]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[37]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[380]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[380]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[381]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[381]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[382]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[382]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[383]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[383]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[384]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[384]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[385]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[385]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[386]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[386]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[387]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[387]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[388]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[388]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[389]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[389]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[38]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[390]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[390]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[391]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[391]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[392]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[392]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[393]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[393]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[394]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[394]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[395]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[395]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[396]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[396]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[397]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[397]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[398]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[398]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[399]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[399]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[39]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[400]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[400]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[401]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[401]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[402]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[402]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[403]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[403]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[404]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[404]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[405]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[405]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[406]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[406]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[407]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[407]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[408]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[408]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[409]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[409]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[40]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[410]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[410]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[411]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[411]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[412]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[412]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[413]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[413]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[414]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[414]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[415]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[415]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[416]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[416]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[417]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[417]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[418]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[418]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[419]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[419]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[41]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[420]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[420]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[421]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[421]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[422]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[422]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[423]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[423]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[424]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[424]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[425]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[425]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[426]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[426]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[427]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[427]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[428]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[428]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[429]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[429]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[42]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[430]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[430]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[431]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[431]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[432]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[432]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[433]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[433]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[434]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[434]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[435]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[435]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[436]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[436]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[437]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[437]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[438]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[438]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[439]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[439]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[43]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[440]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[440]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[441]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[441]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[442]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[442]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[443]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[443]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[444]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[444]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[445]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[445]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[446]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[446]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[447]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[447]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[448]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[448]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[449]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[449]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[44]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[450]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[450]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[451]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[451]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[452]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[452]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[453]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[453]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[454]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[454]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[455]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[455]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[456]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[456]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[457]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[457]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[458]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[458]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[459]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[459]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[45]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[460]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[460]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[461]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[461]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[462]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[462]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[463]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[463]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[464]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[464]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[465]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[465]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[466]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[466]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[467]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[467]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[468]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[468]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[469]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[469]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[46]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[470]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[470]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[471]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[471]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[472]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[472]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[473]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[473]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[474]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[474]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[475]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[475]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[476]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[476]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[477]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[477]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[478]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[478]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[479]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[479]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[47]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[480]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[480]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[481]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[481]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[482]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[482]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[483]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[483]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[484]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[484]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[485]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[485]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[486]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[486]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[487]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[487]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[488]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[488]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[489]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[489]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[48]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[490]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[490]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[491]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[491]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[492]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[492]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[493]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[493]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[494]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[494]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[495]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[495]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[496]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[496]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[497]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[497]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[498]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[498]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[499]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[499]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[49]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[500]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[500]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[501]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[501]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[502]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[502]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[503]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[503]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[504]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[504]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[505]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[505]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[506]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[506]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[507]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[507]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[508]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[508]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[509]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[509]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[50]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[510]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[510]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[511]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[511]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[51]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[52]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[53]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[54]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[55]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[56]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[57]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[58]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[59]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[60]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[61]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[62]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[63]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[64]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[65]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[66]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[67]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[68]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[69]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[70]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[71]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[72]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[73]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[74]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[75]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[76]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[77]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[78]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[79]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[80]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[81]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[82]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[83]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[84]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[85]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[86]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[87]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[88]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[89]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[90]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[91]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[92]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[93]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[94]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[95]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[96]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[97]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[98]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[99]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_start_bin[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_valid}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ifft_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_ready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {meas_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meas}] -min -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_meas}] -max -add_delay -reference_pin [get_pins {u_meas.g_entry[0].word_q[21]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_offset[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_valid}]
+set_output_delay 3000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.u_phase.g_gate[0].bits[31]$_DFF_P_/CLK}] [get_ports {ta_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {g_lane[0].u_lane.g_pair[0].u_stage.u_stage.g_gate[0].bits[0]$_DFF_P_}]\
            [get_cells {g_lane[0].u_lane.g_pair[0].u_stage.u_stage.g_gate[0].bits[10]$_DFF_P_}]\
@@ -5861,7 +5861,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd.cell_write_slot[1]$_DFFE_PP_}]\
            [get_cells {u_cmd.cell_write_slot[2]$_DFFE_PP_}]\
            [get_cells {u_cmd.cell_write_slot[3]$_DFFE_PP_}]\
-           [get_cells {u_cmd.cmd_ready$_SDFF_PP0_}]\
            [get_cells {u_cmd.count_q[0]$_SDFF_PP0_}]\
            [get_cells {u_cmd.count_q[1]$_SDFF_PP0_}]\
            [get_cells {u_cmd.filt_a[0]$_SDFF_PP0_}]\
@@ -6160,6 +6159,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cmd.queue1_q[7]$_DFF_P_}]\
            [get_cells {u_cmd.queue1_q[8]$_DFF_P_}]\
            [get_cells {u_cmd.queue1_q[9]$_DFF_P_}]\
+           [get_cells {u_cmd.ready_q$_SDFF_PP0_}]\
            [get_cells {u_cmd.slot_swap$_SDFF_PP0_}]\
            [get_cells {u_cmd.symbol_comb_offset[0]$_SDFF_PP0_}]\
            [get_cells {u_cmd.symbol_comb_offset[1]$_SDFF_PP0_}]\
@@ -6486,7 +6486,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_mapper.ta_offset[7]$_SDFFE_PP0P_}]\
            [get_cells {u_mapper.ta_offset[8]$_SDFFE_PP0P_}]\
            [get_cells {u_mapper.ta_offset[9]$_SDFFE_PP0P_}]\
-           [get_cells {u_mapper.ta_valid$_SDFF_PP0_}]\
+           [get_cells {u_mapper.ta_strobe_q$_SDFF_PP0_}]\
            [get_cells {u_mapper.u_head.g_gate[0].bits[0]$_DFF_P_}]\
            [get_cells {u_mapper.u_head.g_gate[0].bits[10]$_DFF_P_}]\
            [get_cells {u_mapper.u_head.g_gate[0].bits[11]$_DFF_P_}]\
@@ -9871,6 +9871,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_table.u_sram.write_data_q[8]$_DFF_P_}]\
            [get_cells {u_table.u_sram.write_data_q[9]$_DFF_P_}]\
            [get_cells {u_table.u_sram.write_q$_SDFF_PP0_}]\
+           [get_cells {u_tracker.cell_age[0]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[1]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[2]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[3]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[4]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[5]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[6]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[7]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[0]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[10]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[11]$_DFF_P_}]\
@@ -9887,22 +9895,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.cell_drift[7]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[8]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[9]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[0]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[10]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[11]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[12]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[13]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[14]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[15]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[1]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[2]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[3]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[4]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[5]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[6]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[7]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[8]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[9]$_DFF_P_}]\
            [get_cells {u_tracker.cell_off[0]$_DFF_P_}]\
            [get_cells {u_tracker.cell_off[10]$_DFF_P_}]\
            [get_cells {u_tracker.cell_off[11]$_DFF_P_}]\
@@ -9960,7 +9952,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.divisor_q[13]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[14]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[15]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[16]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[17]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[18]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[19]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[20]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[21]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[22]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[23]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[2]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[3]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[4]$_DFFE_PP_}]\
@@ -9978,6 +9978,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.filt_a_q[6]$_DFF_P_}]\
            [get_cells {u_tracker.filt_a_q[7]$_DFF_P_}]\
            [get_cells {u_tracker.filt_a_q[8]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[11]$_DFF_P_}]\
@@ -10035,24 +10043,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[0].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[0].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[9]$_DFF_P_}]\
@@ -10089,6 +10081,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[0].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[11]$_DFF_P_}]\
@@ -10146,24 +10146,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[10].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[10].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[9]$_DFF_P_}]\
@@ -10200,6 +10184,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[10].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[11]$_DFF_P_}]\
@@ -10257,24 +10249,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[11].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[11].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[9]$_DFF_P_}]\
@@ -10311,6 +10287,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[11].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[11]$_DFF_P_}]\
@@ -10368,24 +10352,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[12].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[12].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[9]$_DFF_P_}]\
@@ -10422,6 +10390,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[12].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[11]$_DFF_P_}]\
@@ -10479,24 +10455,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[13].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[13].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[9]$_DFF_P_}]\
@@ -10533,6 +10493,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[13].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[11]$_DFF_P_}]\
@@ -10590,24 +10558,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[14].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[14].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[9]$_DFF_P_}]\
@@ -10644,6 +10596,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[14].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[11]$_DFF_P_}]\
@@ -10701,24 +10661,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[15].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[15].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[9]$_DFF_P_}]\
@@ -10755,6 +10699,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[15].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[11]$_DFF_P_}]\
@@ -10812,24 +10764,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[1].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[1].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[9]$_DFF_P_}]\
@@ -10866,6 +10802,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[1].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[11]$_DFF_P_}]\
@@ -10923,24 +10867,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[2].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[2].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[9]$_DFF_P_}]\
@@ -10977,6 +10905,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[2].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[11]$_DFF_P_}]\
@@ -11034,24 +10970,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[3].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[3].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[9]$_DFF_P_}]\
@@ -11088,6 +11008,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[3].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[11]$_DFF_P_}]\
@@ -11145,24 +11073,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[4].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[4].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[9]$_DFF_P_}]\
@@ -11199,6 +11111,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[4].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[11]$_DFF_P_}]\
@@ -11256,24 +11176,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[5].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[5].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[9]$_DFF_P_}]\
@@ -11310,6 +11214,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[5].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[11]$_DFF_P_}]\
@@ -11367,24 +11279,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[6].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[6].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[9]$_DFF_P_}]\
@@ -11421,6 +11317,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[6].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[11]$_DFF_P_}]\
@@ -11478,24 +11382,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[7].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[7].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[9]$_DFF_P_}]\
@@ -11532,6 +11420,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[7].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[11]$_DFF_P_}]\
@@ -11589,24 +11485,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[8].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[8].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[9]$_DFF_P_}]\
@@ -11643,6 +11523,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[8].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[11]$_DFF_P_}]\
@@ -11700,24 +11588,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.g_cell[9].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[9].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[9]$_DFF_P_}]\
@@ -11793,9 +11665,37 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.now_q[13]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[14]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[15]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[16]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[17]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[18]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[19]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[1]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[20]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[21]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[22]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[23]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[24]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[25]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[26]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[27]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[28]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[29]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[2]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[30]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[31]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[32]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[33]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[34]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[35]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[36]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[37]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[38]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[39]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[3]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[40]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[41]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[42]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[43]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[4]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[5]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[6]$_DFF_P_}]\
@@ -11851,7 +11751,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.remainder_q[13]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[14]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[15]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[16]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[17]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[18]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[19]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[20]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[21]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[22]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[23]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[2]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[3]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[4]$_DFFE_PP_}]\
@@ -11905,9 +11813,37 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.slot_count[13]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[14]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[16]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[17]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[18]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[19]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[20]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[21]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[22]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[23]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[24]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[25]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[26]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[27]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[28]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[29]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[30]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[31]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[32]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[33]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[34]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[35]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[36]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[37]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[38]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[39]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[40]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[41]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[42]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[43]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[4]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[5]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[6]$_SDFFE_PP0P_}]\
@@ -11976,23 +11912,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.stage_q[5]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[60]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[61]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[62]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[63]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[64]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[65]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[66]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[67]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[68]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[69]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[6]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[70]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[71]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[72]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[73]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[74]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[75]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[76]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[77]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[8]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[9]$_DFFE_PP_}]\
@@ -12071,9 +11991,37 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_tracker.u_history.read_data[33]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[34]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[35]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[36]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[37]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[38]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[39]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[3]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[40]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[41]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[42]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[43]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[44]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[45]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[46]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[47]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[48]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[49]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[4]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[50]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[51]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[52]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[53]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[54]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[55]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[56]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[57]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[58]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[59]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[5]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[60]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[61]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[62]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[63]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[6]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[7]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[8]$_DFF_P_}]\
@@ -12785,7 +12733,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_meas.g_entry[7].word_q[7]$_DFF_P_}]\
            [get_cells {u_meas.g_entry[7].word_q[8]$_DFF_P_}]\
            [get_cells {u_meas.g_entry[7].word_q[9]$_DFF_P_}]\
-           [get_cells {u_meas.meas_ready$_SDFF_PP0_}]\
            [get_cells {u_meas.port_id_q[0]$_DFF_P_}]\
            [get_cells {u_meas.port_id_q[1]$_DFF_P_}]\
            [get_cells {u_meas.port_id_q[2]$_DFF_P_}]\
@@ -12834,6 +12781,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_meas.port_type_q[2]$_DFF_P_}]\
            [get_cells {u_meas.port_type_q[3]$_DFF_P_}]\
            [get_cells {u_meas.port_valid_q$_DFF_P_}]\
+           [get_cells {u_meas.ready_q$_SDFF_PP0_}]\
            [get_cells {u_meas.u_core_clear_sync.meta[0]$_DFF_P_}]\
            [get_cells {u_meas.u_core_clear_sync.meta[1]$_DFF_P_}]\
            [get_cells {u_meas.u_core_clear_sync.q[0]$_DFF_P_}]\
@@ -17289,7 +17237,6 @@ set_false_path -hold\
            [get_cells {u_cmd.cell_write_slot[1]$_DFFE_PP_}]\
            [get_cells {u_cmd.cell_write_slot[2]$_DFFE_PP_}]\
            [get_cells {u_cmd.cell_write_slot[3]$_DFFE_PP_}]\
-           [get_cells {u_cmd.cmd_ready$_SDFF_PP0_}]\
            [get_cells {u_cmd.count_q[0]$_SDFF_PP0_}]\
            [get_cells {u_cmd.count_q[1]$_SDFF_PP0_}]\
            [get_cells {u_cmd.filt_a[0]$_SDFF_PP0_}]\
@@ -17588,6 +17535,7 @@ set_false_path -hold\
            [get_cells {u_cmd.queue1_q[7]$_DFF_P_}]\
            [get_cells {u_cmd.queue1_q[8]$_DFF_P_}]\
            [get_cells {u_cmd.queue1_q[9]$_DFF_P_}]\
+           [get_cells {u_cmd.ready_q$_SDFF_PP0_}]\
            [get_cells {u_cmd.slot_swap$_SDFF_PP0_}]\
            [get_cells {u_cmd.symbol_comb_offset[0]$_SDFF_PP0_}]\
            [get_cells {u_cmd.symbol_comb_offset[1]$_SDFF_PP0_}]\
@@ -17914,7 +17862,7 @@ set_false_path -hold\
            [get_cells {u_mapper.ta_offset[7]$_SDFFE_PP0P_}]\
            [get_cells {u_mapper.ta_offset[8]$_SDFFE_PP0P_}]\
            [get_cells {u_mapper.ta_offset[9]$_SDFFE_PP0P_}]\
-           [get_cells {u_mapper.ta_valid$_SDFF_PP0_}]\
+           [get_cells {u_mapper.ta_strobe_q$_SDFF_PP0_}]\
            [get_cells {u_mapper.u_head.g_gate[0].bits[0]$_DFF_P_}]\
            [get_cells {u_mapper.u_head.g_gate[0].bits[10]$_DFF_P_}]\
            [get_cells {u_mapper.u_head.g_gate[0].bits[11]$_DFF_P_}]\
@@ -21299,6 +21247,14 @@ set_false_path -hold\
            [get_cells {u_table.u_sram.write_data_q[8]$_DFF_P_}]\
            [get_cells {u_table.u_sram.write_data_q[9]$_DFF_P_}]\
            [get_cells {u_table.u_sram.write_q$_SDFF_PP0_}]\
+           [get_cells {u_tracker.cell_age[0]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[1]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[2]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[3]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[4]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[5]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[6]$_DFF_P_}]\
+           [get_cells {u_tracker.cell_age[7]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[0]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[10]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[11]$_DFF_P_}]\
@@ -21315,22 +21271,6 @@ set_false_path -hold\
            [get_cells {u_tracker.cell_drift[7]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[8]$_DFF_P_}]\
            [get_cells {u_tracker.cell_drift[9]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[0]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[10]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[11]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[12]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[13]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[14]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[15]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[1]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[2]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[3]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[4]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[5]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[6]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[7]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[8]$_DFF_P_}]\
-           [get_cells {u_tracker.cell_last_slot[9]$_DFF_P_}]\
            [get_cells {u_tracker.cell_off[0]$_DFF_P_}]\
            [get_cells {u_tracker.cell_off[10]$_DFF_P_}]\
            [get_cells {u_tracker.cell_off[11]$_DFF_P_}]\
@@ -21388,7 +21328,15 @@ set_false_path -hold\
            [get_cells {u_tracker.divisor_q[13]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[14]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[15]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[16]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[17]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[18]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[19]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[20]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[21]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[22]$_DFFE_PP_}]\
+           [get_cells {u_tracker.divisor_q[23]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[2]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[3]$_DFFE_PP_}]\
            [get_cells {u_tracker.divisor_q[4]$_DFFE_PP_}]\
@@ -21406,6 +21354,14 @@ set_false_path -hold\
            [get_cells {u_tracker.filt_a_q[6]$_DFF_P_}]\
            [get_cells {u_tracker.filt_a_q[7]$_DFF_P_}]\
            [get_cells {u_tracker.filt_a_q[8]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[0].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[11]$_DFF_P_}]\
@@ -21463,24 +21419,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[0].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[0].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[0].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].measure_q[9]$_DFF_P_}]\
@@ -21517,6 +21457,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[0].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[0].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[10].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[11]$_DFF_P_}]\
@@ -21574,24 +21522,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[10].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[10].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[10].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].measure_q[9]$_DFF_P_}]\
@@ -21628,6 +21560,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[10].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[10].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[11].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[11]$_DFF_P_}]\
@@ -21685,24 +21625,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[11].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[11].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[11].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].measure_q[9]$_DFF_P_}]\
@@ -21739,6 +21663,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[11].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[11].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[12].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[11]$_DFF_P_}]\
@@ -21796,24 +21728,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[12].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[12].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[12].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].measure_q[9]$_DFF_P_}]\
@@ -21850,6 +21766,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[12].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[12].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[13].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[11]$_DFF_P_}]\
@@ -21907,24 +21831,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[13].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[13].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[13].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].measure_q[9]$_DFF_P_}]\
@@ -21961,6 +21869,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[13].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[13].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[14].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[11]$_DFF_P_}]\
@@ -22018,24 +21934,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[14].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[14].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[14].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].measure_q[9]$_DFF_P_}]\
@@ -22072,6 +21972,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[14].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[14].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[15].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[11]$_DFF_P_}]\
@@ -22129,24 +22037,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[15].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[15].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[15].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].measure_q[9]$_DFF_P_}]\
@@ -22183,6 +22075,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[15].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[15].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[1].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[11]$_DFF_P_}]\
@@ -22240,24 +22140,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[1].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[1].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[1].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].measure_q[9]$_DFF_P_}]\
@@ -22294,6 +22178,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[1].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[1].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[2].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[11]$_DFF_P_}]\
@@ -22351,24 +22243,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[2].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[2].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[2].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].measure_q[9]$_DFF_P_}]\
@@ -22405,6 +22281,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[2].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[2].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[3].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[11]$_DFF_P_}]\
@@ -22462,24 +22346,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[3].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[3].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[3].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].measure_q[9]$_DFF_P_}]\
@@ -22516,6 +22384,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[3].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[3].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[4].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[11]$_DFF_P_}]\
@@ -22573,24 +22449,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[4].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[4].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[4].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].measure_q[9]$_DFF_P_}]\
@@ -22627,6 +22487,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[4].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[4].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[5].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[11]$_DFF_P_}]\
@@ -22684,24 +22552,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[5].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[5].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[5].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].measure_q[9]$_DFF_P_}]\
@@ -22738,6 +22590,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[5].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[5].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[6].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[11]$_DFF_P_}]\
@@ -22795,24 +22655,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[6].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[6].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[6].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].measure_q[9]$_DFF_P_}]\
@@ -22849,6 +22693,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[6].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[6].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[7].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[11]$_DFF_P_}]\
@@ -22906,24 +22758,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[7].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[7].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[7].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].measure_q[9]$_DFF_P_}]\
@@ -22960,6 +22796,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[7].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[7].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[8].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[11]$_DFF_P_}]\
@@ -23017,24 +22861,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[8].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[8].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[8].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].measure_q[9]$_DFF_P_}]\
@@ -23071,6 +22899,14 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[8].setting_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].setting_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[8].setting_q[9]$_SDFF_PP0_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[0]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[2]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[3]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[4]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[5]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[6]$_DFFE_PP_}]\
+           [get_cells {u_tracker.g_cell[9].age_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[0]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[10]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[11]$_DFF_P_}]\
@@ -23128,24 +22964,8 @@ set_false_path -hold\
            [get_cells {u_tracker.g_cell[9].measure_q[59]$_DFF_P_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[5]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[60]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[61]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[62]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[63]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[64]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[65]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[66]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[67]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[68]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[69]$_DFF_P_}]\
+           [get_cells {u_tracker.g_cell[9].measure_q[61]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[6]$_SDFF_PP0_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[70]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[71]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[72]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[73]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[74]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[75]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[76]$_DFF_P_}]\
-           [get_cells {u_tracker.g_cell[9].measure_q[77]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[7]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[8]$_SDFF_PP0_}]\
            [get_cells {u_tracker.g_cell[9].measure_q[9]$_DFF_P_}]\
@@ -23221,9 +23041,37 @@ set_false_path -hold\
            [get_cells {u_tracker.now_q[13]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[14]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[15]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[16]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[17]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[18]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[19]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[1]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[20]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[21]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[22]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[23]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[24]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[25]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[26]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[27]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[28]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[29]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[2]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[30]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[31]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[32]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[33]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[34]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[35]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[36]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[37]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[38]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[39]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[3]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[40]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[41]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[42]$_DFF_P_}]\
+           [get_cells {u_tracker.now_q[43]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[4]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[5]$_DFF_P_}]\
            [get_cells {u_tracker.now_q[6]$_DFF_P_}]\
@@ -23279,7 +23127,15 @@ set_false_path -hold\
            [get_cells {u_tracker.remainder_q[13]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[14]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[15]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[16]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[17]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[18]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[19]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[1]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[20]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[21]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[22]$_DFFE_PP_}]\
+           [get_cells {u_tracker.remainder_q[23]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[2]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[3]$_DFFE_PP_}]\
            [get_cells {u_tracker.remainder_q[4]$_DFFE_PP_}]\
@@ -23333,9 +23189,37 @@ set_false_path -hold\
            [get_cells {u_tracker.slot_count[13]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[14]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[16]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[17]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[18]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[19]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[20]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[21]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[22]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[23]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[24]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[25]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[26]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[27]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[28]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[29]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[30]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[31]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[32]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[33]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[34]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[35]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[36]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[37]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[38]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[39]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[40]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[41]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[42]$_SDFFE_PP0P_}]\
+           [get_cells {u_tracker.slot_count[43]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[4]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[5]$_SDFFE_PP0P_}]\
            [get_cells {u_tracker.slot_count[6]$_SDFFE_PP0P_}]\
@@ -23404,23 +23288,7 @@ set_false_path -hold\
            [get_cells {u_tracker.stage_q[5]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[60]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[61]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[62]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[63]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[64]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[65]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[66]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[67]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[68]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[69]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[6]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[70]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[71]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[72]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[73]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[74]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[75]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[76]$_DFFE_PP_}]\
-           [get_cells {u_tracker.stage_q[77]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[7]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[8]$_DFFE_PP_}]\
            [get_cells {u_tracker.stage_q[9]$_DFFE_PP_}]\
@@ -23499,9 +23367,37 @@ set_false_path -hold\
            [get_cells {u_tracker.u_history.read_data[33]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[34]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[35]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[36]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[37]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[38]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[39]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[3]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[40]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[41]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[42]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[43]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[44]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[45]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[46]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[47]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[48]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[49]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[4]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[50]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[51]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[52]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[53]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[54]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[55]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[56]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[57]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[58]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[59]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[5]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[60]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[61]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[62]$_DFF_P_}]\
+           [get_cells {u_tracker.u_history.read_data[63]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[6]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[7]$_DFF_P_}]\
            [get_cells {u_tracker.u_history.read_data[8]$_DFF_P_}]\
@@ -24213,7 +24109,6 @@ set_false_path -hold\
            [get_cells {u_meas.g_entry[7].word_q[7]$_DFF_P_}]\
            [get_cells {u_meas.g_entry[7].word_q[8]$_DFF_P_}]\
            [get_cells {u_meas.g_entry[7].word_q[9]$_DFF_P_}]\
-           [get_cells {u_meas.meas_ready$_SDFF_PP0_}]\
            [get_cells {u_meas.port_id_q[0]$_DFF_P_}]\
            [get_cells {u_meas.port_id_q[1]$_DFF_P_}]\
            [get_cells {u_meas.port_id_q[2]$_DFF_P_}]\
@@ -24262,6 +24157,7 @@ set_false_path -hold\
            [get_cells {u_meas.port_type_q[2]$_DFF_P_}]\
            [get_cells {u_meas.port_type_q[3]$_DFF_P_}]\
            [get_cells {u_meas.port_valid_q$_DFF_P_}]\
+           [get_cells {u_meas.ready_q$_SDFF_PP0_}]\
            [get_cells {u_meas.u_core_clear_sync.meta[0]$_DFF_P_}]\
            [get_cells {u_meas.u_core_clear_sync.meta[1]$_DFF_P_}]\
            [get_cells {u_meas.u_core_clear_sync.q[0]$_DFF_P_}]\
