@@ -30,6 +30,22 @@ foreach inst [$block getInsts] {
   set routed([$inst getName]) [footprint $inst]
 }
 
+# Output buffers. An output named in PORT_BUFFERED_OUTPUTS is driven by a
+# gate rather than a register, so it gets a buffer of its own at its pin,
+# kept from later repairs.
+if {[info exists ::env(PORT_BUFFERED_OUTPUTS)]} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  foreach port $::env(PORT_BUFFERED_OUTPUTS) {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set buffer [insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $::env(PORT_BUFFER_CELL) \
+                  -buffer_name ${port}_buffer -net_name ${port}_logic -location $location]
+    set_dont_touch $buffer
+    puts "Output $port: [get_full_name $buffer] at its pin"
+  }
+}
+
 # Repair. The margin is the target at FF plus the largest gap seen between
 # this extraction and sign-off's.
 global_route -start_incremental

@@ -48,3 +48,8 @@ export CTS_ROOT_DELAY = clk_core BUFx24_ASAP7_75t_L,BUFx6f_ASAP7_75t_L
 # first grade layout sign-off read a macro write-data pin 2.1 ps below the
 # flow's extraction (+9.8 ps against +11.9), under the +10 ps target.
 export MACRO_HOLD_UNCERTAINTY = 14
+
+# Output buffers. The reset masks put a gate in front of four outputs,
+# which sign-off's electrical check wants buffered at the port (it found
+# ifft_valid, meas_ready and ta_valid driven by logic alone).
+export PORT_BUFFERED_OUTPUTS = cmd_ready ifft_valid ta_valid meas_ready

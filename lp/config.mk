@@ -42,3 +42,8 @@ export MACRO_HOLD_UNCERTAINTY = 16
 # Every detailed route must keep the spacing of the clock nets'
 # non-default rule, and a stage whose route leaves a place fails
 export ROUTE_NDR_SPACING_CHECK = 1
+
+# Output buffers. The reset masks put a gate in front of four outputs,
+# which sign-off's electrical check wants buffered at the port (it found
+# ifft_valid, meas_ready and ta_valid driven by logic alone).
+export PORT_BUFFERED_OUTPUTS = cmd_ready ifft_valid ta_valid meas_ready
