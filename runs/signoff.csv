@@ -16,19 +16,19 @@ srstx,timed_endpoints,108037
 srstx,wire_length_um,351773
 srstx_1200,bench_latency_cycles,32
 srstx_1200,bench_symbol_cycles,204
-srstx_1200,cell_area_um2,11325.4
+srstx_1200,cell_area_um2,11287.6
 srstx_1200,core_area_um2,27191.1
 srstx_1200,die_area_um2,28665.4
-srstx_1200,excepted_endpoints,13485
+srstx_1200,excepted_endpoints,13497
 srstx_1200,exceptions,31
-srstx_1200,hold_slack_ns,0.006132
+srstx_1200,hold_slack_ns,0.006342
 srstx_1200,max_delays_ns,0.8333
 srstx_1200,period_ns,0.8333
-srstx_1200,power_mw,60.3992
-srstx_1200,setup_slack_ns,0.011098
-srstx_1200,synth_cells,73844
-srstx_1200,timed_endpoints,108037
-srstx_1200,wire_length_um,363462
+srstx_1200,power_mw,59.9727
+srstx_1200,setup_slack_ns,0.01119
+srstx_1200,synth_cells,73436
+srstx_1200,timed_endpoints,107761
+srstx_1200,wire_length_um,352950
 srstx_eco,bench_latency_cycles,32
 srstx_eco,bench_symbol_cycles,204
 srstx_eco,cell_area_um2,11015.1
