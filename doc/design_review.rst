@@ -678,3 +678,90 @@ did not name the capture constraints, and now name them with the at-speed
 ones. The time and peak memory of ``make signoff`` were measured with four
 modes before the number of parallel sign-offs was kept. No constraint file
 sets a clock-path slew limit, so no own slew check runs per mode.
+
+Release 1.7
+-----------
+
+The plan for release 1.7, which masks the four handshake outputs with the
+reset of their domain and counts slots in 44 bits in 1.3, the grade and
+1.5, and lays 1.3 out anew in 1.2's place, was read against the reset
+synchronizer and its bypass, the command, measurement, mapper, tracker and
+TX-parameter units as changed, the model, the amended interface and the
+trial builds. Four faults were found, G1 to G4. A random run of the
+tracker against the interface's rules (400,000 cycles, 9,515 commits and 40
+jumps of the slot counter, up to 2^43) found no mismatch, and the same run
+with a 16-bit divisor found 1,589.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - G1
+     - medium
+     - A symbol's first beat waits with ``ifft_ready`` low while
+       ``rst_core_n`` falls. ``ifft_ready`` rises and the beat is taken at
+       the second edge, at which the core side enters reset. Its strobe
+       would come in the next cycle, which is now masked, so the symbol's
+       timing advance never reaches the TX controller, where 1.2 strobes it.
+     - No change to the RTL. A timing advance strobe is a transfer of the
+       ``ta_`` port, which must not act while its logic is in reset, and a
+       core reset drops the symbol in progress. The interface (Resets) now
+       says that a first beat taken at the edge at which the core side
+       enters reset gets no strobe.
+     - ``reset_core`` (the frozen bench's case, whose reset window the
+       patched bench takes from the second edge) and ``reset_take``.
+   * - G2
+     - low
+     - ``rst_core_n`` falls inside the setup window of the first
+       synchronizer flop. That edge still takes 1, the logic enters reset
+       at the third edge, and words are taken at the first three edges,
+       against "at most two" in the interface.
+     - The interface gives at most two transfers after a pin falls, or three
+       when it falls within the setup window of the first synchronizer flop.
+     - None in simulation, which cannot go metastable. ``reset_take`` counts
+       two with the pin changing between edges.
+   * - G3
+     - low
+     - Synthesis times ``rst_core_n`` through the bypass cell's pin input
+       to the masked outputs (400 ps of input and 490 ps of output budget
+       in one period), so its summary reads a miss of 82 ps, where the
+       unmended sources read 6 ps.
+     - None needed. Disabling the bypass cells' pin arcs in synthesis left
+       the netlist the same byte for byte, since its layout estimate does
+       not take the disabled arcs, so the figure is known to be this path.
+       The layout and sign-off, which apply the case analysis on
+       ``test_mode``, end the pin's path at the bypass cell.
+     - Sign-off's slack item of each product (the pin's bound ends at
+       ``u_core_reset_sync.u_bypass/A2``).
+   * - G4
+     - medium
+     - The chip sees more than the function. The mended netlists have 52
+       fewer registers and chains of 729 or 730 flops in place of 733 or
+       734, 1.3 is no longer 1.2's masks with 20 spares joined, and the
+       capture Liberty gains arcs from each reset pin to the outputs that
+       it now masks.
+     - The integration notes (Release 1.7) list per product the new
+       layout, masks, netlist, scan view and chain lengths, the new capture
+       arcs and the port behaviour in reset.
+     - Read-back of every product's views in CI.
+
+The new functional paths, from the synchronized resets to the masked
+outputs, must fit the port budgets and are listed with them. Only capture
+times the pins' paths to the outputs, since shift holds both reset pins at
+1. With ``test_mode`` high no transfer is taken after the pin falls only if
+it falls at least the pin-to-output delay before the edge. The masks of
+``cmd_ready`` and ``meas_ready``, the 44-bit slot difference and the age's
+limit each have a sign-off fault that the bench must catch. The masks of
+``ifft_valid`` and ``ta_valid`` have none of their own and are covered by
+``reset_take`` and the bench's reset cases. A report
+sent back to Match commits 24 cycles later for each further write that
+moves it, and the age at a commit saturates only after 255 slot swaps
+during one report, which needs many such writes, so a mutant of that
+saturation is likely to survive. About 44 more flops run on the free
+clock (the slot counter and the wider divider). The grade's starting
+utilization is the closest to its bound.

@@ -7,7 +7,8 @@ pathloss and downlink timing that set each symbol's transmit power and timing
 advance. Everything seen at the ports is given here: the port list, the command
 and report formats, the arithmetic of every output bit, and the order of events
 where two requests meet. The reference model in ``model/`` implements this page
-and is the tie-breaker where a sentence could be read two ways.
+for 1.2, and with the patches of ``eco/`` and ``fixes/`` for the other
+products, and is the tie-breaker where a sentence could be read two ways.
 
 Ports
 -----
@@ -40,9 +41,12 @@ Port                         Dir   Width Clock     Meaning
 ``scan_out``                 out   16    both      scan chain outputs
 ============================ ===== ===== ========= =====================================================
 
-``clk_core`` runs at 1,125 MHz (889 ps) in releases 1.2 and 1.3 and at
+``clk_core`` runs at 1,125 MHz (889 ps) in 1.2, 1.3 and 1.5 and at
 1,200 MHz (833.3 ps) in the 1.4 grade. ``clk_meas`` runs at 491.52 MHz in
-all of them. Nothing else on this page differs between the two products.
+all of them. Since release 1.7, 1.3, the grade and 1.5 mask their ready and
+valid outputs with the reset and count slots in 44 bits, where 1.2 does not
+(sections Resets and Cell tracker). Nothing else on this page differs between
+the products.
 
 In functional operation ``scan_en`` and ``test_mode`` are low. The scan ports
 are described in the specification (Test).
@@ -125,7 +129,7 @@ Bits       Field        Meaning
 49:41      alpha        pathloss factor, unsigned, in 1/256
 58:50      f_cl         closed-loop offset, signed, 1/4 dB
 79:64      ta_base      timing advance base, signed, 1/64 sample
-127:80     unused
+other bits unused       ignored
 ========== ============ =====================================================================
 
 Sequence table
@@ -168,7 +172,8 @@ Bits             Field
 ================ ===================================================================
 
 A report is applied to the enabled cell slot that holds its physical cell id,
-the lowest slot if several do. A report that matches no enabled slot is dropped.
+the lowest slot if several do. A report that matches no enabled slot when the
+tracker takes it is dropped, and no later cell write matches it again.
 
 From release 1.3, a cell report that carries no valid measurement is accepted
 and dropped as a report of another type is. That is a report whose RSRP is
@@ -250,8 +255,9 @@ each modulo N_ZC. With pn(x) = (x · W) >> 11 taken modulo 2^24:
 * the phase of element n = jE + k is base(j) + k·inc1(j) + (k(k-1)/2)·inc2
 
 This is the standard's exp(-j·pi·q·m(m+1)/N_ZC) with m = n + m_s, times the
-cyclic shift and delay ramps, to within about 43 units of 2^-24 turn (the
-rounding of pn grows with k(k-1)/2 across a beat).
+cyclic shift and delay ramps, to within about 43 units of 2^-24 turn from the
+rounding of pn (it grows with k(k-1)/2 across a beat), plus up to n/3 units at
+element n from the rounded step when ``n_cs_max`` is 12 or 6.
 
 Rotation
 ~~~~~~~~
@@ -277,10 +283,12 @@ Order, timing and backpressure
 
 Symbols stream in the order of their symbol starts, each as M/E beats in order.
 A beat stays on ``ifft_valid``, ``ifft_start_bin`` and ``ifft_data`` until it is
-taken. With ``ifft_ready`` held high and the block idle, the first beat of a
-symbol is valid no later than 36 cycles after the cycle in which its symbol
-start was accepted, and the beats of a symbol come in consecutive cycles.
-Back-to-back symbols stream without a gap when each has at least 24 beats.
+taken. With ``ifft_ready`` held high and no earlier symbol in setup or
+streaming, the first beat of a symbol is valid no later than 36 cycles after
+the cycle in which its symbol start was accepted, and the beats of a symbol
+come in consecutive cycles. Back-to-back symbols stream without a gap when
+each has at least 24 beats, also with one other command between their symbol
+starts.
 
 ``ta_valid`` is high for one cycle, the cycle after the first beat of a symbol
 is taken, with that symbol's ``ta_offset``. ``ta_offset`` is 0 after a core
@@ -291,8 +299,8 @@ Commands act in stream order. A symbol start waits while an earlier symbol is
 still in setup, that is, until the stream has taken its parameters. A slot swap,
 table write, cell write or global write waits in the same way, so it never
 changes what an earlier symbol reads. A schedule write goes to the shadow bank
-and is never held. While a command waits, the port still takes up to two further words
-into a queue, and ``cmd_ready`` falls once the queue is full.
+and is never held. While a command waits, the queue holds it and at most one
+further word, and ``cmd_ready`` falls once the queue is full.
 
 The tracker applies one report at a time and commits all of a cell's fields in
 one cycle. A cell write takes effect within two cycles of leaving the command
@@ -302,12 +310,20 @@ write that landed while it was in progress, with one exception: it is dropped if
 cleared or given another cell id, it is committed with PL from the new
 reference power if only that changed, and, as the exception, it is matched
 again (as if it had come after the write) if its cell id was given to a lower
-slot. A report takes its slot stamp when the tracker takes
+slot (also when its own slot was cleared or given another cell id). A report
+takes its slot stamp when the tracker takes
 it and reads ``filt_a`` at its filter step, so a slot swap or ``filt_a`` write
 that meets a report in progress may or may not count for it. A symbol reads the
 cell state committed before its tracker read. A report that arrives while a symbol start is
 in setup can therefore be seen by that symbol or not: the order is free, and the
 symbol sees either the whole report or none of it.
+
+A report reaches the tracker at most one ``clk_meas`` cycle and four
+``clk_core`` cycles after it is accepted. The tracker commits a report that
+matches a slot 24 ``clk_core`` cycles after taking it (48 when a cell write
+sends it to a lower slot, and 24 more for each further such write), drops one
+that matches no slot after 2, and takes the next report in the following
+cycle.
 
 Cell tracker
 ------------
@@ -315,15 +331,17 @@ Cell tracker
 Each of the 16 cell slots holds: enable, physical cell id, reference power
 (1/4 dBm), a valid flag for the filtered RSRP F (16 bits, 1/256 dBm), the
 pathloss PL (1/16 dB), the timing offset off (20 bits, 1/64 sample), the drift
-(16 bits, 1/1024 sample per slot), the slot of the last report, and a history of
-up to 16 reports. A slot counter (16 bits) counts slot swaps. The age of a cell
-is the slot counter minus its last report's slot, modulo 2^16, limited to 255.
+(16 bits, 1/1024 sample per slot), the age of the last report, and a history
+of up to 16 reports. A slot counter of 44 bits counts slot swaps, and a report
+is stamped with it when the tracker takes the report. The age of a cell is the
+number of slot swaps since its last report was stamped, limited to 255, and 0
+while its history is empty.
 
 A cell write with enable 0 clears the slot. With enable 1 it clears the slot
 when the slot held another cell id, and then sets the enable, the cell id and the
 reference power. A cleared slot has every field zero, its history empty and F not
 valid. A resource whose cell slot is cleared uses that zero state (PL 0, off 0,
-drift 0, last report slot 0). PL is recomputed as ``4 · ref - (F >>> 4)``
+drift 0, age 0). PL is recomputed as ``4 · ref - (F >>> 4)``
 when F is valid, and is 0 otherwise.
 
 A report r (RSRP in 1/16 dBm) with timing t, applied to a cell at slot counter s:
@@ -333,15 +351,24 @@ A report r (RSRP in 1/16 dBm) with timing t, applied to a cell at slot counter s
 * drift: with (t_old, s_old) the oldest report in the history (the one the new
   report replaces once 16 are held), drift = clamp((16·(t - t_old)) / (s - s_old))
   to 16 signed bits, the quotient truncated toward zero and s - s_old taken modulo
-  2^16; drift is unchanged when s - s_old is 0 and is 0 when the history is empty
-* off = t, last report slot = s, and the report joins the history
+  2^44; drift is unchanged when s - s_old is 0 and is 0 when the history is empty
+* off = t, the age counts from s, and the report joins the history
+
+The counter wraps after 2^44 slots, which is over 69 years of 0.125 ms slots,
+so s - s_old is the true slot difference at any report rate. Release 1.2 has a
+16-bit slot counter. There the age is the slot counter minus the last report's
+slot modulo 2^16, limited to 255 (a slot with no report counts from slot 0), and
+s - s_old is taken modulo 2^16, so the drift of a cell whose history spans
+65,536 slots or more is computed from a wrapped difference.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_meas_n`` are synchronized into their own clocks. Each
 must be held low for at least 16 cycles of ``clk_core`` and 8 cycles of
-``clk_meas``, with both clocks running.
+``clk_meas``, with both clocks running. Outside reset either clock may stop
+and start again. A report accepted before ``clk_meas`` stops reaches the
+tracker once it runs again.
 
 A core reset empties every pipeline and the output, drops a command in progress,
 clears the tracker, the slot counter and the bank select, returns the global
@@ -361,8 +388,23 @@ late after the pin rises. While ``test_mode`` is high the synchronizer is
 bypassed: the reset acts from the pin at once and ends when the pin rises.
 
 While the core side is in reset, ``cmd_ready``, ``ifft_valid`` and ``ta_valid``
-are low. While either side is in reset, ``meas_ready`` is low. ``cmd_ready``
-rises within 8 cycles of ``clk_core`` after ``rst_core_n`` rises, and
-``meas_ready`` within 8 cycles of ``clk_meas`` after the later of the two resets
-ends. A word offered from the first cycle after a reset ends is held by its
+are low, from the edge at which the logic enters reset and, with ``test_mode``
+high, from the fall of the pin, so no port takes a transfer at a later edge.
+A port takes at most two transfers after its reset pin falls, or three when
+the pin falls within the setup time of the synchronizer's first flop, and
+none with ``test_mode`` high. A first beat taken at the edge at which the
+core side enters reset gets no ``ta_valid`` strobe.
+
+While the measurement side is in reset, ``meas_ready`` is low. A core reset
+lowers it by the third ``clk_meas`` edge after the core side enters reset,
+and reports taken before it falls are dropped.
+
+In release 1.2 these four outputs are registers that the reset clears at the
+edge after it reaches their logic, so each port can still take one transfer
+at that edge, and a core reset lowers ``meas_ready`` by the fourth
+``clk_meas`` edge after the core side enters reset.
+
+``cmd_ready`` rises within 8 cycles of ``clk_core`` after ``rst_core_n``
+rises, and ``meas_ready`` within 8 cycles of ``clk_meas`` after the later of
+the two resets ends. A word offered from the first cycle after a reset ends is held by its
 sender until ready rises and is then taken.

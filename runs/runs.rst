@@ -18,7 +18,10 @@ empty build folder, byte for byte, and r22 ran on r20's build. Runs r23
 to r28 are the 1,200 MHz grade, whose row figures are the grade
 configuration's; r24 to r26 were stopped or killed, and r27 rebuilt r17's
 and r20's final DEFs byte for byte and the grade's layout from an empty
-build folder. Run r11 is a set of back-end trials on 1.0's
+build folder. Runs r41 to r46 are release 1.7: r41 and r42 were stopped,
+r43 to r45 wrote the records of 1.3, 1.5 and the grade on their new
+layouts, and r46 signed off 1.3 with the release bars on a build from a
+clean clone. Run r11 is a set of back-end trials on 1.0's
 placement, with sign-off's timing and power checks on some of them; its row
 gives the chosen trial.
 
@@ -116,4 +119,17 @@ r39  685d919 sign-off, PASS   +26.1  0      +6.6  0        0     10,975    relea
                                                                             every own check passing (1.5's row)
 r40  685d919 sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       lock item of the four configurations
      partial                                                                on r39's build: PASS
+r41  181b2ce sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       1.3 record run on its new layout,
+     stopped                                                                stopped: electrical failed on masked
+                                                                            outputs driven by logic at the pin
+r42  181b2ce sign-off,        n/a    n/a    n/a   n/a      n/a   n/a       the same on 1.5's new layout, stopped
+     stopped
+r43  4d92583 sign-off, PASS   +26.2  0      +6.6  0        0     11,015    1.3 record written on its new layout
+                                                                            with output buffers (31 checks pass)
+r44  4d92583 sign-off, PASS   +26.1  0      +6.4  0        0     11,027    1.5 record written on its new layout
+                                                                            (31 checks pass)
+r45  4d92583 sign-off, PASS   +11.2  0      +6.3  0        0     11,288    grade record written on its new layout
+                                                                            (31 checks pass)
+r46  afb7f57 sign-off, PASS   +26.2  0      +6.6  0        0     11,015    1.3 with the release bars on the build of
+                                                                            a clean clone of 4d92583, record compared
 ==== ======= ================ ====== ====== ===== ======== ===== ========= ==========================================
